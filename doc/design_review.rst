@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and worked concrete cases through it. A second reading of the plan
+added cases 10 to 14. Each row gives the failing case, its severity, the
+fix that the specification carries, and the test or run that covers it.
+"Bench" names a run of the top-level testbench; the state column says
+whether that run exists and passes on the current RTL (see the README).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Ranking layer with center c = 27. Running c first and then every
+       survivor in index order takes query 27 twice, the second time from
+       its own output row.
+     - high
+     - No special order. Every layer walks every live query once, in index
+       order, and the exp values ride on c's ordinary value pass.
+     - Bench ``center`` (c = 0, a middle index, 63)
+   * - 2
+     - A 208-token ranking layer at ratio 255 took 89,268 to 90,474 cycles
+       with its own probability pass and selection, over the 90,000 limit.
+     - high
+     - The ranking layer keeps the plain layer's slots. The ranker stores
+       exp values during c's value pass and must finish within 5,000 cycles
+       of the last reciprocal; only egress waits for it.
+     - Bench ``workload`` (plain and ratio-255 layers, ``layer_cycles``)
+   * - 3
+     - Ratio 179 keeps 101 of 144 search tokens. Ingress still mapped the
+       next layer's arrivals onto the all-ones mask, so token 70's rows
+       landed at index 64.
+     - high
+     - A layer mask and a next mask. Ingress, tiles and egress switch to the
+       next mask only at the next layer start.
+     - Bench ``workload`` (the layer after a dropping ranking layer)
+   * - 4
+     - The NPU sends Q of tokens 0 and 1 and pauses 2,000 cycles. The tiles
+       prefetch token 2 and read a stale row.
+     - high
+     - Ingress counts tokens whose four Q rows are written, and a tile
+       reads query n only while the count is above n.
+     - Bench ``qgaps``
+   * - 5
+     - With bank = t mod 4 the four heads of one token share a single-port
+       bank, costing three tiles 7 to 9 cycles per query and up to 624
+       cycles a layer.
+     - medium
+     - Row (t, h) in bank (t + h) mod 4 at address 4 x (t div 4) + h.
+     - Bench ``latency`` (``bank_latency_cycles``) and ``workload``
+   * - 6
+     - ``rst_n`` falls in mid-traffic. The synchronized reset reaches the
+       ready flop two or three edges later, and up to three beats are taken
+       and lost. Likewise ``npu_out_valid`` and ``apb_pready``.
+     - high
+     - The handshake outputs and the ingress accept term are also gated by
+       the raw reset port, on a path with its own timing bound.
+     - Bench ``reset_core`` and ``reset_apb`` (assertions on every
+       handshake while a reset is low, and an access right after it)
+   * - 7
+     - A core reset clears the status holding flops while the APB side is
+       loading them, giving a mix of old bits and zeros.
+     - medium
+     - Holding flops of both crossings have no reset; only request and
+       acknowledge do. Case 13 completes this fix.
+     - Bench ``status_reset``
+   * - 8
+     - Software writes the template count and then the center in two
+       transfers, and the frame-start copy falls between them. Zero token
+       counts deadlock the layer barrier.
+     - medium
+     - Shadow registers with a commit, and a checked copy (at least one
+       token, c below T, 1 to 12 layers) refused with an error status.
+     - Bench ``commit``
+   * - 9
+     - About 503 um of trunk to tile 0. The planned 300 ps to the tile pin,
+       250 ps inside and a 20 ps pin mismatch give 598.5 ps after the 5%
+       derate, over 595, and OCV on unshared branches takes 44 ps of skew.
+     - medium
+     - 285 ps to the latest tile pin and 240 ps inside it at nominal, 25 ps
+       tile skew, 10 ps between tile pins, trunk and branches on M6 and M7
+       at double width and spacing.
+     - Flat insertion and skew script and the tile clock script (after
+       clock tree synthesis)
+   * - 10
+     - Ranking at ratio 128 with the highest survivor at 150. Egress sends
+       its last beat with 57 queries still to compute, the barrier opens,
+       and new K/V rows overwrite banks that the tiles still read.
+     - high
+     - The barrier also waits for every tile's ``ctl_done`` and for the
+       ranker's next mask.
+     - Bench ``rank_barrier``
+   * - 11
+     - Frame start was undefined. A core that copies the configuration as
+       soon as it is idle runs a frame committed afterwards with the old
+       token counts and hangs.
+     - medium
+     - A frame starts when ``npu_in_valid`` is seen while idle, and ready
+       stays low until a copy requested after that point has passed.
+     - Bench ``commit`` (commit between frames with new counts)
+   * - 12
+     - The value-pass lag makes the last score read of query i meet the
+       first score write of query i+2 on one single-port macro when a Q
+       row comes one cycle late.
+     - high
+     - Score writes take the first and reads the second phase of each key
+       step, slots start on one phase, and a slot lasts at least 12 cycles.
+     - Bench ``qgaps`` (gaps of 1, 2 and 3 cycles) and ``backpressure``
+   * - 13
+     - A core reset cuts the status handshake short after the APB side has
+       seen the request. The core looks idle again and reloads the holding
+       flops while the APB side loads them.
+     - medium
+     - After a reset, the side that owns a crossing's holding flops loads
+       them again only after a full round trip (``st_flush`` for status, a
+       discarded first copy for configuration, and the APB side's rule
+       after ``presetn``).
+     - Bench ``status_reset`` (resets at many handshake phases)
+   * - 14
+     - The top's drop analysis sees each tile only as a hard block, so 96 mW
+       of tile SRAM power could be missing from the top grid's load.
+     - medium
+     - Each tile draws its own run's power through its M7 pins in the
+       top's analysis, which is the sign-off command's rule for a hardened
+       block; the top's report must show a total that includes the tiles.
+     - Top sign-off ``ir`` (power figure checked against the sum of the
+       levels)
+   * - --
+     - A per-slot bubble of three cycles for the final maximum, giving
+       90,055 cycles.
+     - none
+     - Not adopted: the value pass trails the score pass by a fixed lag
+       inside the next slot, so the lag is paid once per layer.
+     - Bench ``workload`` (``layer_cycles``)

@@ -1,0 +1,537 @@
+Kriens-ATTN specification
+=========================
+
+Kriens-ATTN is the joint-attention engine of the object tracker in a drone
+vision SoC. It is the SoC's only tracker attention engine. Template and
+search tokens of one frame pass together through shared attention layers of
+four heads, each 32 INT8 dimensions wide. The NPU projects Q, K and V and
+streams them in over a 256-bit valid/ready link. The engine returns each
+layer's attention output over a second 256-bit link, and between layers it
+can drop the search tokens that the template's center query attends to
+least.
+
+The design runs in ASAP7 at 1.1 GHz (909 ps). It has two levels: four
+copies of one hardened tile, ``head_tile`` (instances ``u_tile0`` to
+``u_tile3``, tile h serving head h), under the top level ``kriens_attn``.
+The top holds the query store and its crossbar, the NPU links, the token
+ranker, the layer controller and the APB registers.
+
+The ports, registers and link protocols are given in the interface note
+(``doc/interface.rst``). This document defines the function, the
+micro-architecture, the budgets, the floorplan and the clocking.
+
+Function
+--------
+
+Frames and layers
+~~~~~~~~~~~~~~~~~
+
+A frame has ``T`` template tokens at indices 0 to T-1 and ``S`` search
+tokens at indices 64 to 63+S, with T at most 64 and S at most 144. Every
+token keeps its index for the whole frame. A frame runs ``L`` layers (1 to
+12). Each layer has a 208-bit layer mask. The first layer's mask holds
+every configured token. A ranking layer writes a next mask, which becomes
+the mask of the following layer. A layer that does not rank passes its own
+mask on unchanged.
+
+In each layer the NPU sends K, V and Q rows for every live token and head,
+in the order given in the interface note. Rows of tokens that are not live
+are never sent, and never read.
+
+Attention
+~~~~~~~~~
+
+For a layer with live set ``A``, head h, query token t and key token k
+(both in A), with signed INT8 rows Q(t,h), K(k,h) and V(k,h):
+
+.. code-block:: text
+
+   dot(t,k)   = sum over d = 0..31 of Q(t,h)[d] * K(k,h)[d]        (signed, 21 bits)
+   s(t,k)     = sat16(dot(t,k) >>> SCORE_SHIFT)                     (arithmetic shift)
+   m(t)       = max over k in A of s(t,k)
+   E(t,k)     = exptab(m(t) - s(t,k))                               (unsigned, 8 bits)
+   sum(t)     = sum over k in A of E(t,k)                           (16 bits, at least 255)
+   acc(t)[d]  = sum over k in A of E(t,k) * V(k,h)[d]               (signed, 32 bits)
+   recip(t)   = floor(2^24 / sum(t))                                (17 bits)
+   R(t)       = recip(t) * OUT_SCALE                                (25 bits)
+   O(t,h)[d]  = sat8((acc(t)[d] * R(t) + 2^27) >>> 28)
+
+``sat16`` and ``sat8`` clamp to the signed 16-bit and 8-bit ranges. The
+output row O(t,h) replaces Q(t,h) in the query store and is sent on egress.
+With ``OUT_SCALE`` at 16, O is the probability-weighted mean of the value
+rows, rounded half up.
+
+The exp table is a 16-entry table of round(255 x 2^(-f/16)), shifted right
+by the whole part:
+
+.. code-block:: text
+
+   exptab(x) = TAB[x mod 16] >> (x div 16)   for 0 <= x <= 127
+   exptab(x) = 0                             for x >= 128
+   TAB = 255 244 234 224 214 205 197 188 180 173 165 158 152 145 139 133
+
+E is 255 for the key that holds the maximum, so sum(t) is at least 255 and
+recip(t) at most 65,793.
+
+Ranking
+~~~~~~~
+
+A layer whose bit is set in ``LAYERS.RANK`` ranks. It computes its outputs
+exactly like any other layer. In addition, for the center query c (a
+template token, live in every layer), each tile h gives E_h(c,k) for every
+live key k and recip_h(c). For each live search token k:
+
+.. code-block:: text
+
+   p(k) = sum over h = 0..3 of E_h(c,k) * recip_h(c)                (27 bits)
+
+With ``S'`` live search tokens in the layer mask and the layer's ratio
+``r`` (0 to 255), the ranker keeps ``K = (S' x r + 255) div 256`` of them
+(that is, ceil(S' x r / 256)): those with the largest p, and of equal p the
+one with the lower index. The next mask holds the layer's live template
+tokens and the kept search tokens. A ratio of 255 keeps every search token
+for S' up to 255.
+
+Output order
+~~~~~~~~~~~~
+
+Egress sends, for each token of its output set in index order, the rows of
+heads 0 to 3. The output set of a plain layer is its live set, and that of a
+ranking layer is its next mask. Dropped tokens are computed but not sent.
+
+Configuration check
+~~~~~~~~~~~~~~~~~~~
+
+A copy of the committed set is legal when ``1 <= T+S``, ``T <= 64``,
+``S <= 144``, ``c < T`` and ``1 <= L <= 12``. An illegal copy starts no
+frame. The ratio of a layer that does not rank is not used.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The testbench carries a bit-exact model of this section as a SystemVerilog
+package (``tb/attn_model_pkg.sv``). It computes every output row and every
+next mask of a frame from the rows that the bench sends. Its cycle-free
+results are the only reference; the RTL is held to them beat by beat.
+
+Data flow and sequencing
+------------------------
+
+Frame start
+~~~~~~~~~~~
+
+The core is idle after reset and after each frame. A frame starts when the
+core sees ``npu_in_valid`` high while idle. The layer controller then
+requests a configuration copy over the crossing, checks it and, if it is
+legal, starts layer 0. Until a copy requested after that point has passed,
+``npu_in_ready`` stays low. An illegal copy sets ``CFG_ERROR`` and the
+controller asks again. Because the copy is always requested after the
+frame's first beat is offered, software can commit a new set at any time
+between frames and the next frame takes it.
+
+Layer start
+~~~~~~~~~~~
+
+At a layer start the layer controller makes the next mask the layer mask
+(for layer 0, the configured tokens), sends it to the four tiles over
+``live_`` in 13 cycles, pulses ``ctl_layer_start`` and opens ingress. The
+ingress, egress and ranker read the layer mask from the controller. The
+mask never changes inside a layer.
+
+Ingress
+~~~~~~~
+
+The ingress unit registers the link at the west edge in a two-entry skid
+buffer, counts beats and maps the n-th token of the stream to the n-th set
+bit of the layer mask. It forwards each K and V row to the tile of its head
+over that tile's ``in_`` bus, and writes each Q row into the query store
+through the crossbar. It counts the tokens whose four Q rows have been
+written at their banks, and drives that count to all tiles on
+``ctl_qcount``. K/V forwarding has a fixed latency of a few cycles, and Q
+rows come only after every K and V row, so a tile has written all its keys
+and values before the count leaves 0. The token mapping walks the mask with
+a find-first-set over the bits above the last token, so one beat a cycle is
+kept up.
+
+Tiles
+~~~~~
+
+Each tile walks the live queries in index order. For each query it runs a
+score pass and then a value pass, and the value pass of query n runs at the
+same time as the score pass of query n+1 (next section). The tile fetches
+query n+1 over the crossbar during the passes of query n, and writes the
+output row of query n back over its Q row while query n+1 is in its value
+pass.
+
+Egress
+~~~~~~
+
+The hub counts the output rows that each tile has had taken. Once all four
+tiles have passed a token, egress reads its four rows, one from each bank,
+and sends them through a two-entry skid buffer at the west edge. In a
+ranking layer egress sends the template tokens at once and waits for the
+next mask before its first search token. Since the tiles reach the first
+search token at least one query after c, the wait is short, and the tiles
+never wait for egress.
+
+Layer barrier
+~~~~~~~~~~~~~
+
+The next layer starts, and ingress opens again, only when all of these
+hold: the last egress beat of the layer has been transferred, every tile
+shows ``ctl_done``, and in a ranking layer the ranker has written the next
+mask. Egress alone does not close a layer, because in a ranking layer the
+tiles still compute the dropped search tokens after the last survivor has
+left. This barrier keeps the key and value banks, the Q rows and the
+outputs free of write-after-read hazards across layers. After the last
+layer the core publishes the final status and returns to idle.
+
+Tile micro-architecture
+-----------------------
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Macros
+     - Contents
+   * - Key bank
+     - 2 x fakeram_256x128
+     - K(t,h) at address t, elements 0 to 15 in the low macro and 16 to
+       31 in the high macro
+   * - Value bank
+     - 2 x fakeram_256x128
+     - V(t,h), same layout
+   * - Score buffer
+     - 2 x fakeram7_256x32
+     - s(n,k) at address k, query n in macro n mod 2
+
+Every macro is behind the wrapper ``sram_256x128`` or ``sram_256x32``. A
+macro's read data is valid in the cycle after a read with its chip enable
+high, and is undefined after a cycle without one, so every consumer takes
+the data in that cycle.
+
+Key steps and slots
+~~~~~~~~~~~~~~~~~~~
+
+With ``LANES`` multipliers for scores and as many for values, a key takes
+``32 / LANES`` cycles, a key step. ``LANES`` is 16, so a key step is two
+cycles: the first takes elements 0 to 15, the second 16 to 31. A pass over
+N live keys takes 2N cycles.
+
+Time is counted in pass slots. In slot n the tile runs the score pass of
+query n and the value pass of query n-1. A slot lasts ``max(2N, 12)``
+cycles. A slot starts only on an even cycle of the tile's free-running
+phase bit, so the two cycles of every key step are the same two phases in
+both passes.
+
+Score pass
+~~~~~~~~~~
+
+The key bank is read at address k once per key step, both macros together,
+and the two 128-bit halves are taken in turn by the 16 lanes. An adder tree
+sums the 16 products, the two halves are added, the sum is shifted and
+saturated to s(n,k), the running maximum takes it, and s(n,k) is written to
+the score buffer in the first phase of a key step. The key read registers
+sit along the key macros' pins, and the running maximum beside the score
+write path.
+
+Value pass
+~~~~~~~~~~
+
+The value pass of query n reads s(n,k) in the second phase of each key
+step, forms m(n) - s(n,k), looks up E, reads V(k,h) and accumulates E times
+each element into 32 accumulators (16 lanes, two cycles), and adds E into
+the sum. It starts a fixed lag after the score pass of query n has written
+its last score, because it needs the final maximum. The lag is paid once per
+layer, not once per query, because the value pass of query n runs inside
+slot n+1.
+
+Score-buffer hazard
+~~~~~~~~~~~~~~~~~~~
+
+Slot n+2 writes the scores of query n+2 into the macro from which the value
+pass of query n is still reading during the lag. The two never meet on the
+port, because writes take the first phase and reads the second phase of
+every key step, and slots start on the same phase whatever gaps the link or
+the crossbar leave. They never meet on an address either: the write of key
+k in slot n+2 comes 2N minus the lag cycles after the read of key k in
+slot n+1, and the 12-cycle floor on a slot keeps that positive for small
+layers.
+
+Finishing a query
+~~~~~~~~~~~~~~~~~
+
+At the end of a value pass the 32 accumulators and the sum move to a finish
+register set, and the accumulators clear. A serial divider forms recip in
+17 cycles, and one multiplier normalizes the 32 elements in turn. The
+output row then waits in the output register until ``out_ready``. All of
+this takes under 80 cycles, so it is hidden inside the next slot when N is
+above 40. The next value pass may end before the finish stage is free only
+in small layers; the tile then holds the next slot.
+
+Ranking layers
+~~~~~~~~~~~~~~
+
+In a ranking layer the tile holds the start of the slot that holds the
+value pass of c until ``ctl_sync_go``, so the exp values and the
+reciprocals of the four tiles arrive at the ranker in the same cycles.
+During that value pass the tile sends each E(c,k) on ``prob_``, and sends
+recip(c) when the divider has it.
+
+Query store and crossbar
+------------------------
+
+The query store has four banks, each of two fakeram_256x128 macros read
+and written together as one 256-bit row. Q row (t,h) is in bank
+(t + h) mod 4 at address 4 x (t div 4) + h. The map rotates the bank with
+the head, so the four tiles working on one token use four banks, and egress
+reads a token's four rows from four banks.
+
+The crossbar has six masters: ingress, egress and the four tiles. Each bank
+keeps a request register for each master, next to the bank, and arbitrates
+by the fixed priority of the interface note. The Q-read path has six
+stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - Tile request register drives ``qrd_``
+   * - 1
+     - Crossbar request register at the bank; arbitration follows
+   * - 2
+     - Macro captures the address
+   * - 3
+     - Bank read-data register
+   * - 4
+     - Return register in the hub next to the tile
+   * - 5
+     - Tile input register
+   * - 6
+     - Spare stage, for whichever leg is longest once placed
+
+Exit criterion 2 asks for every bank to answer within 6 cycles with no
+contention; the stages above give 5, and the spare stage is kept for the
+longest leg. Tile reads have the highest priority, and the four tiles in
+lockstep read four different banks, so their reads meet no contention in
+practice.
+
+Ranker
+------
+
+The ranker aligns the four tiles' ``prob_`` streams by token (it keeps a
+small queue per tile, although the lockstep start makes them arrive
+together) and writes the four exp values of token k as one 32-bit word at
+address k of its fakeram7_256x32, head h in byte h. Once it has the four
+reciprocals, it reads each live search token's word, forms p(k) and writes
+it back. It then selects the K largest by a bitwise threshold search over
+the stored sums, counting how many lie at or above each trial threshold,
+settles ties by index in a last pass, and writes the next mask. It must
+finish within 5,000 cycles of the last reciprocal.
+
+Clock-domain crossings
+----------------------
+
+Two crossings join the ``pclk`` and ``clk`` domains, both as four-phase
+request and acknowledge handshakes over ``sync_2ff`` synchronizers. Their
+data-holding flops have no reset; only request and acknowledge flops do.
+
+Configuration crossing. The core raises ``cfg_req``. The APB side, on
+seeing it rise while its ``cfg_ack`` is low, loads the holding flops from
+the committed set and raises ``cfg_ack``. The core, on seeing the
+acknowledge, copies the holding flops and drops its request. The APB side
+drops the acknowledge when it sees the request low. The core starts a new
+request only while it sees the acknowledge low.
+
+Status crossing. The core loads its holding flops with a snapshot and raises
+``st_req``. The APB side copies the holding flops into the status registers
+and acknowledges. The core loads the holding flops only while both its
+request and the synchronized acknowledge are low.
+
+After a reset. A reset of one side can cut a handshake short while the
+other side is still loading. So after a reset the side that owns a
+crossing's holding flops loads them again only once it has seen a full
+round trip end:
+
+* After ``rst_n``, the core first raises ``st_flush`` in place of
+  ``st_req``. The APB side acknowledges a flush without copying anything.
+  The holding flops keep the old snapshot until the flush has been
+  acknowledged and released, so a transfer that the reset cut short
+  completes with unchanged data. The core's first configuration request is
+  likewise a flush, whose copy is dropped, so that the copy that starts a
+  frame is loaded after the request that asked for it.
+* After ``presetn``, the APB side answers a configuration request that is
+  still up without loading the holding flops, and loads them again only for
+  a request that rises after it has seen the request low.
+
+Resets
+------
+
+Every flop has a synchronous reset or none, because ASAP7 has no scan flop
+with an asynchronous reset. Datapath and holding flops have none. Each
+reset port enters a ``sync_2ff`` in its own domain. The synchronized core
+reset goes to each tile's ``rst_n`` pin, where a local flop takes it again
+before its fan-out tree. The handshake outputs (``npu_in_ready``,
+``npu_out_valid``, ``apb_pready``) and the ingress accept term are also
+gated by the raw reset port, on paths with their own timing bound (see
+the constraints).
+
+Budgets
+-------
+
+Layer time
+~~~~~~~~~~
+
+For N live tokens a layer takes 8N cycles of K/V ingress, a few cycles for
+the first Q row, then N+1 slots of 2N cycles, then a short tail for the
+last normalization and four egress beats. For N = 208:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - K/V ingress, 8 x 208
+     - 1,664
+   * - First Q row written and fetched
+     - about 16
+   * - 209 slots of 416 cycles
+     - 86,944
+   * - Value-pass lag, finish stage and egress tail
+     - about 100
+   * - Total
+     - about 88,724
+
+That leaves about 1,270 cycles, six a query, against the 90,000 limit of
+exit criterion 2, so slots must follow each other with no bubble. A ranking
+layer has the same slots; its one lockstep wait costs a few cycles. With
+``LANES`` at 8 a key step takes four cycles and a layer about 175,000
+cycles, so only 16 lanes meet the limit.
+
+Q-read latency
+~~~~~~~~~~~~~~
+
+Five stages from the tile's request register to its input register, and a
+sixth kept spare, as tabled above. The worst path is from tile 0 or tile 3
+to the opposite end of the bank row, about 300 um.
+
+Clock
+~~~~~
+
+Insertion is at most 595 ps and skew at most 100 ps over every flop and
+macro clock pin of both levels, timed flat at the slow corner with 5% OCV.
+The latest tile clock pin is about 500 um of trunk from the NE corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Nominal
+     - With 5% late derate
+   * - ``clk`` port to the latest tile clock pin
+     - 285 ps
+     - 299 ps
+   * - Tile clock pin to its latest sink
+     - 240 ps
+     - 252 ps
+   * - Total
+     - 525 ps
+     - 551 ps
+
+Skew is planned as 25 ps inside the tile, 10 ps between the four tile
+clock pins, and about 45 ps that OCV takes on the unshared branches below
+the central tap, 80 ps in all. The trunk and branches run on M6 and M7 with
+double width and spacing. The top's own flops and macros are balanced to
+the tile sinks' mean.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Static IR drop is at most 3% per rail in total, shared as 1.0% inside the
+tile, from its M7 pins to its cells, and 2.0% in the top, from the feed
+points to the tile pins. Macros count 5 mW per 256x128 and 2 mW per 256x32
+at full rate, so a tile's macros draw 24 mW and the top's 42 mW. In the
+top's drop analysis each tile draws its own run's power through its pins.
+
+Cells
+~~~~~
+
+The estimates are 27,000 cells a tile and 18,000 for the top, 45,000 of
+unique logic. The locked ceilings are twice that. SLVT cells are at most
+35% of each level's cells.
+
+Port budgets
+~~~~~~~~~~~~
+
+Top ports are timed as the interface note gives. Every input and output of
+the tile is registered on both sides of its edge, and the hub's tile-facing
+registers lie within about 60 um of the tile's north edge, so a tile port
+budget is half the period: 455 ps of input delay on every data input and
+455 ps of output delay on every output, from the mean clock arrival at the
+tile's registers. ``rst_n`` and ``scan_en`` get the same input budget.
+
+I/O environment
+~~~~~~~~~~~~~~~
+
+Every input of both levels is driven by a BUFx4 of the regular-Vt library
+and every output drives 4 fF, at both corners. Clock ports are driven by
+the same buffer.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The top is a 1.4:1 rectangle, first sized at 440 x 314 um. The four tiles
+stand in a row along the south edge, tile 0 at the west, with 10 um plain
+channels between them. The hub runs along the whole north side, about 110
+um deep, and every tile's pin edge faces it.
+
+* NPU ports on the hub's stretch of the west edge, with ingress and egress
+  next to them.
+* APB ports on the north edge, west of center, with ``apb_regs`` under
+  them.
+* The eight query-store macros in the middle of the hub as four mirrored
+  pairs, pins facing the crossbar between them. The ranking macro and the
+  ranker sit next to them.
+* The ``clk`` port at the NE corner. A trunk runs west along the hub to a
+  central tap, and balanced branches go to the four tile clock pins and to
+  the hub's clusters.
+
+Tile
+~~~~
+
+About 100 x 196 um, one outline for all four copies, set by 53% starting
+utilization of cells and macros over the core. The key macros stand stacked
+on the west edge, mirrored so that their pins face east. The value macros
+stand stacked on the east edge, pins facing west. The score macros sit
+between them at the south end. The datapath fills the middle column. All
+signal pins are on the north edge, with the clock pin in its middle.
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+Tiles route signals on M1 to M6 and the top on M1 to M7; M8 and M9 carry
+only power. The tile has M1 rails and M5, M6 and M7 straps, with its supply
+pins on M7. The top has M8 and M9 straps over everything, joined to the
+tiles' M7 pins and to its own stack in the hub. The supply comes from the
+SoC's bump array, modelled as feed points on M9 at a 50 um pitch for each
+rail, the rails offset by 25 um.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+and ``scan_en`` is 1. Scan chains each hold one clock. The tile has 8
+chains on ``clk``. The top threads them through its own flops and the
+tiles, in 16 chains on ``clk`` and one on ``pclk``. No chain is longer than
+2,000 flops, and none ends on a synchronizer's first stage. Clock gates are
+the ``clock_gate`` wrapper around ICGx1, with ``scan_en`` on its test
+enable.
