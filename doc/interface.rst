@@ -316,7 +316,8 @@ Tile ports
 
 ``head_tile`` has every signal port on its north edge. Every output comes
 from a flop and every input goes to a flop inside the tile, except
-``rst_n``, which drives a local reset flop, and ``scan_en``. Tile ``h``
+``rst_n``, which drives a local reset flop, ``scan_en``, and ``out_ready``,
+which reaches the output register's load enable through one gate. Tile ``h``
 (instance ``u_tileh``) serves head ``h``.
 
 .. list-table::

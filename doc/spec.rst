@@ -51,9 +51,9 @@ For a layer with live set ``A``, head h, query token t and key token k
    m(t)       = max over k in A of s(t,k)
    E(t,k)     = exptab(m(t) - s(t,k))                               (unsigned, 8 bits)
    sum(t)     = sum over k in A of E(t,k)                           (16 bits, at least 255)
-   acc(t)[d]  = sum over k in A of E(t,k) * V(k,h)[d]               (signed, 32 bits)
+   acc(t)[d]  = sum over k in A of E(t,k) * V(k,h)[d]               (signed, 24 bits)
    recip(t)   = floor(2^24 / sum(t))                                (17 bits)
-   R(t)       = recip(t) * OUT_SCALE                                (25 bits)
+   R(t)       = recip(t) * OUT_SCALE                                (24 bits)
    O(t,h)[d]  = sat8((acc(t)[d] * R(t) + 2^27) >>> 28)
 
 ``sat16`` and ``sat8`` clamp to the signed 16-bit and 8-bit ranges. The
@@ -71,7 +71,10 @@ by the whole part:
    TAB = 255 244 234 224 214 205 197 188 180 173 165 158 152 145 139 133
 
 E is 255 for the key that holds the maximum, so sum(t) is at least 255 and
-recip(t) at most 65,793.
+recip(t) at most 65,793. The sums are 32-bit sums held in 24 bits: with at
+most 208 keys, |acc| is at most 208 x 255 x 128, below 2^23, so no bit above
+bit 23 can differ from the sign. Likewise R is at most 65,793 x 255, which
+is 2^24 - 1.
 
 Ranking
 ~~~~~~~
@@ -244,7 +247,7 @@ Value pass
 
 The value pass of query n reads s(n,k) in the second phase of each key
 step, forms m(n) - s(n,k), looks up E, reads V(k,h) and accumulates E times
-each element into 32 accumulators (16 lanes, two cycles), and adds E into
+each element into 32 accumulators of 24 bits (16 lanes, two cycles), and adds E into
 the sum. It starts a fixed lag after the score pass of query n has written
 its last score, because it needs the final maximum. The lag is paid once per
 layer, not once per query, because the value pass of query n runs inside
