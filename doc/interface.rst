@@ -173,7 +173,11 @@ Resets
 
 Each reset port enters a two-flop synchronizer in its own domain, so a
 synchronized reset takes effect two or three edges after the port falls
-and ends two or three edges after it rises. ``npu_in_ready`` and
+and ends two or three edges after it rises. Each reset port must stay low
+for at least four ``pclk`` periods (40 ns). The crossings between the
+domains finish an interrupted handshake only if the reset is seen by the
+other side's round trip, and a shorter pulse can leave the two sides one
+handshake apart. ``npu_in_ready`` and
 ``npu_out_valid`` are also forced low by the ``rst_n`` port directly, and
 ``apb_pready`` by the ``presetn`` port, so no transfer completes on either
 link or on APB while its reset port is low, nor until its synchronized
@@ -196,7 +200,10 @@ reset has ended.
    * - ``presetn`` alone
      - Every APB register returns to its reset value, and so does the
        committed configuration, which is then illegal until the next commit.
-       A running frame goes on with the copy that it took at its start.
+       A running frame goes on with the copy that it took at its start. A
+       copy that the core requested before ``presetn`` fell and that is
+       still open is answered with the set committed before the reset, so
+       a frame that was starting then runs with that set.
        The status registers read their reset values until the next status
        transfer after the reset.
    * - both

@@ -373,6 +373,15 @@ round trip end:
   still up without loading the holding flops, and loads them again only for
   a request that rises after it has seen the request low.
 
+These rules assume that each reset port stays low for at least four
+``pclk`` periods. A shorter core reset can end before the APB side has seen
+the cut request fall, and the flush then completes on the acknowledge of
+the cut request, which leaves the two sides one handshake apart. A
+two-clock simulation with resets at random phases of both handshakes, at
+909 ps against 10 ns, was clean for core resets of 22 ``clk`` cycles or
+more and APB resets of two ``pclk`` cycles or more, and showed such slips
+below that.
+
 Resets
 ------
 
