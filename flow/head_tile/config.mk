@@ -1,0 +1,56 @@
+export DESIGN_NAME     = head_tile
+export DESIGN_NICKNAME = head_tile
+export PLATFORM        = asap7
+
+# NETLIST AND CONSTRAINTS
+# Synthesis runs before the flow. Its netlist and the SDC come in by path.
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/netlist.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(LEVEL_SDC)
+
+# The merged mode of the SDC leaves scan_en free, so that repairs also see
+# the shift paths.
+export SIGNOFF_MODE        = merged
+
+# LIBRARIES
+# Synthesis picks adder forms by timing, so the stock adder map stays out.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export CORNER         = WC
+export CORNERS        = slow fast
+export SRAM_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export SRAM_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS += $(SRAM_LEFS)
+export ADDITIONAL_LIBS += $(SRAM_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# FLOORPLAN
+# The core holds cells and macros at 53% and keeps the 100 x 196 shape.
+export CORE_UTILIZATION  = 53
+export CORE_ASPECT_RATIO = 1.96
+export CORE_MARGIN       = 1.08
+
+# Key and value macros are told apart by their instance names.
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export KEY_MACROS          = *key*
+export VALUE_MACROS        = *val*
+export MACRO_HALO          = 2
+
+export TAPCELL_TCL         = $(DESIGN_DIR)/../common/tapcell.tcl
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/../common/scan_swap.tcl
+
+# PINS AND ROUTING LAYERS
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+export MIN_ROUTING_LAYER    = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER    = M6
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.64
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS   = 1

@@ -1,0 +1,38 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# HUB AND TOP GRID
+# The hub's rows get the tile's stack of M1 and M2 rails with M5 and M6
+# straps, and M7 straps carry the supply up to M8. M8 and M9 straps run over
+# the whole die. The M9 straps of the two nets alternate every 25 um, so that
+# each rail's bumps, 50 um apart and 25 um from the other rail's, sit on a
+# strap. The tiles' outlines block M1 to M7, so those straps stop at them.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Default via arrays above M6 break the cut spacing rules of V6 to V8.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# TILE GRID
+# The tiles bring their supply up to M7 pins, and the M8 straps join them.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells {head_tile}
+add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch {0.08 0.08}
+
+# SRAM GRID
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} \
+  -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)]
+add_pdn_connect -grid sram -layers {M4 M5}

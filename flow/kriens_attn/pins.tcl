@@ -1,0 +1,35 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set middle [expr { $die_width / 2.0 }]
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set tile_height [ord::dbu_to_microns [[[ord::get_db] findMaster head_tile] getHeight]]
+set hub_bottom [expr { $core_bottom + $tile_height + $::env(MACRO_HALO) }]
+
+proc ports_like { block patterns } {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if { [string match $pattern [$bterm getName]] } {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# CLOCK AT THE NORTH-EAST CORNER
+place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list [expr { $die_width - 2.0 }] $die_height] \
+  -force_to_die_boundary
+
+# INTERFACES
+# NPU on the west edge along the hub, APB on the north edge west of the
+# middle, resets and scan east of it
+set_io_pin_constraint -pin_names [ports_like $block {npu_*}] \
+  -region left:[format "%.3f-%.3f" $hub_bottom [expr { $die_height - 2.0 }]]
+set_io_pin_constraint -pin_names [ports_like $block {apb_* pclk presetn}] \
+  -region top:[format "%.3f-%.3f" 2.0 $middle]
+set_io_pin_constraint -pin_names [ports_like $block {rst_n scan_*}] \
+  -region top:[format "%.3f-%.3f" $middle [expr { $die_width - 10.0 }]]
