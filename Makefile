@@ -209,3 +209,10 @@ check-%: $(BUILD)/%/place.done
 
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# LANDING CHECKS
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+include tools/eqcheck.mk

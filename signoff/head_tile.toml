@@ -1,0 +1,36 @@
+include = "signoff/head_tile.limits.toml"
+design = "designs/head_tile.json"
+
+[files]
+synth = "build/head_tile/synth/netlist.v"
+def = "build/head_tile/place/head_tile.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/head_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/head_tile.sdc"]
+
+# Tile port budgets from the top floorplan: half the period on each side
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location in the layout"
