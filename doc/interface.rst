@@ -141,7 +141,9 @@ Each layer takes exactly ``12N`` beats, in this order:
 
 The beats carry no sideband. The n-th token of a layer's stream is the
 n-th live token of that layer's mask. The NPU may hold ``npu_in_valid`` low
-for any number of cycles between beats.
+for any number of cycles between beats. The engine takes K and V beats one
+a cycle and Q beats about one every eight cycles, each Q row being written
+into the query store before the next is taken.
 
 After the last beat of a layer ``npu_in_ready`` stays low until the layer
 barrier opens: the last egress beat of the layer has been transferred,
@@ -161,7 +163,9 @@ tokens of the next mask go out: the template tokens first, as soon as they
 are computed, and then, once the next mask is written, the surviving search
 tokens.
 
-``npu_out_valid`` never depends on ``npu_out_ready`` in the same cycle.
+Egress gives about one beat every six cycles, since it reads one row at a
+time. ``npu_out_valid`` never depends on ``npu_out_ready`` in the same
+cycle.
 Once raised, ``npu_out_valid`` and the data and sideband stay unchanged
 until the transfer. The NPU may hold ``npu_out_ready`` low for any time.
 A token's rows go out only after all four tiles have written them, so the
@@ -513,9 +517,10 @@ Query store
 
 Q row (t, h) lies in bank (t + h) mod 4 at address 4 x (t div 4) + h, and
 its output row is written over it. Each bank is single-ported and serves
-one access a cycle. Where requests meet at a bank, tile Q reads go first,
-lower tile first, then tile output writes, lower tile first, then ingress
-Q writes, then egress reads. A request that loses waits in the bank's
+one access a cycle. Writes share one write bus for the whole store, which
+takes tile output rows (lower tile first) ahead of ingress Q rows, one row
+at a time. At a bank, tile Q reads go first (lower tile first), then the
+write on the bus, then egress reads. A request that loses waits in its
 request register and keeps its place.
 
 .. list-table::
@@ -527,6 +532,9 @@ request register and keeps its place.
    * - Two masters at one bank, different addresses
      - Served in the priority order above, one a cycle. The order between
        them is otherwise free.
+   * - Two writes in the same cycle, any banks
+     - Served one at a time over the write bus, tile rows before ingress
+       rows.
    * - Tile h's Q read and tile h's output write of the same row
      - Cannot meet: the tile writes a row only after it has read it and
        finished its passes.
@@ -567,6 +575,7 @@ Timing at the ports
    * - ``apb_*``
      - input and output delay 4 ns on ``pclk``
 
-Every NPU port is registered at the west edge. Both links use two-entry
-skid buffers, so ``npu_in_ready`` comes from a flop (gated by ``rst_n``)
-and ``npu_out_ready`` loads one flop.
+Every NPU port is registered at the west edge. ``npu_in_ready``,
+``npu_out_valid``, ``npu_out_data``, ``npu_out_token`` and ``npu_out_head``
+come from flops (the two handshake outputs through one AND gate with the
+``rst_n`` port), and ``npu_out_ready`` loads one flop.

@@ -144,9 +144,14 @@ mask never changes inside a layer.
 Ingress
 ~~~~~~~
 
-The ingress unit registers the link at the west edge in a two-entry skid
-buffer, counts beats and maps the n-th token of the stream to the n-th set
-bit of the layer mask. It forwards each K and V row to the tile of its head
+The ingress unit takes each beat into a landing register at the west edge,
+counts beats and maps the n-th token of the stream to the n-th set bit of
+the layer mask. ``npu_in_ready`` comes from flops and rises only when the
+next beat can be forwarded in the following cycle, so no queue is needed.
+K and V beats are taken one a cycle. A Q beat is taken only once the
+previous Q row has been written into the store, which allows about one Q
+beat every eight cycles; the tiles need a new token only every 2N cycles,
+so this rate is off the layer's critical path. It forwards each K and V row to the tile of its head
 over that tile's ``in_`` bus, and writes each Q row into the query store
 through the crossbar. It counts the tokens whose four Q rows have been
 written at their banks, and drives that count to all tiles on
@@ -171,7 +176,9 @@ Egress
 
 The hub counts the output rows that each tile has had taken. Once all four
 tiles have passed a token, egress reads its four rows, one from each bank,
-and sends them through a two-entry skid buffer at the west edge. In a
+one read at a time, and drives the link from a return register and an
+output register at the west edge. It gives about one beat every six cycles,
+again far more than the tiles produce. In a
 ranking layer egress sends the template tokens at once and waits for the
 next mask before its first search token. Since the tiles reach the first
 search token at least one query after c, the wait is short, and the tiles
@@ -294,10 +301,20 @@ and written together as one 256-bit row. Q row (t,h) is in bank
 the head, so the four tiles working on one token use four banks, and egress
 reads a token's four rows from four banks.
 
-The crossbar has six masters: ingress, egress and the four tiles. Each bank
-keeps a request register for each master, next to the bank, and arbitrates
-by the fixed priority of the interface note. The Q-read path has six
-stages:
+The crossbar has six masters: ingress, egress and the four tiles. Reads and
+writes take different paths. Each bank keeps a read request register for
+each tile and for egress, next to the bank. Writes go over one write bus for
+the whole store: the tiles' output rows (lower tile first) and the ingress Q
+rows are taken one at a time, the chosen source is registered, and a bus
+register next to the banks drives all eight macros. A bank writes the bus
+row in a cycle in which it has no tile read, and egress reads at that bank
+wait while the row is on the bus. A source is acknowledged only after the
+macros hold its row, so the Q count and the output counts never run ahead
+of the store. A single bus costs nothing in throughput, because the store
+sees at most four output rows and four Q rows per token, against 2N cycles
+per token of tile work, and it keeps the wide write mux in one place
+instead of spreading a five-way mux at every bank across the hub. The Q-read
+path has six stages:
 
 .. list-table::
    :header-rows: 1
@@ -313,15 +330,18 @@ stages:
    * - 3
      - Bank read-data register
    * - 4
-     - Return register in the hub next to the tile
+     - Forward register for the tile, next to the banks, after the bank
+       select
    * - 5
-     - Tile input register
+     - Return register in the hub next to the tile
    * - 6
-     - Spare stage, for whichever leg is longest once placed
+     - Tile input register
 
 Exit criterion 2 asks for every bank to answer within 6 cycles with no
-contention; the stages above give 5, and the spare stage is kept for the
-longest leg. Tile reads have the highest priority, and the four tiles in
+contention. The first layout of the top, with five stages, missed the clock
+by 182 ps on the leg from the bank select to the return register next to
+the tile, about 200 um, so the spare stage went there and the figure is now
+exactly 6. Tile reads have the highest priority, and the four tiles in
 lockstep read four different banks, so their reads meet no contention in
 practice.
 
@@ -412,15 +432,15 @@ last normalization and four egress beats. For N = 208:
    * - K/V ingress, 8 x 208
      - 1,664
    * - First Q row written and fetched
-     - about 16
+     - about 40
    * - 209 slots of 416 cycles
      - 86,944
    * - Value-pass lag, finish stage and egress tail
      - about 100
    * - Total
-     - about 88,724
+     - about 88,750
 
-That leaves about 1,270 cycles, six a query, against the 90,000 limit of
+That leaves about 1,250 cycles, six a query, against the 90,000 limit of
 exit criterion 2, so slots must follow each other with no bubble. A ranking
 layer has the same slots; its one lockstep wait costs a few cycles. With
 ``LANES`` at 8 a key step takes four cycles and a layer about 175,000
@@ -429,8 +449,8 @@ cycles, so only 16 lanes meet the limit.
 Q-read latency
 ~~~~~~~~~~~~~~
 
-Five stages from the tile's request register to its input register, and a
-sixth kept spare, as tabled above. The worst path is from tile 0 or tile 3
+Six stages from the tile's request register to its input register, as
+tabled above. The worst path is from tile 0 or tile 3
 to the opposite end of the bank row, about 300 um.
 
 Clock

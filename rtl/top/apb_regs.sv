@@ -169,10 +169,15 @@ module apb_regs (
   // each cycle that an access phase waits, so they are flop outputs when the
   // transfer completes.
   always_ff @(posedge pclk) begin
-    if (apb_psel && (!apb_penable || !ready)) begin
-      apb_prdata  <= read_data;
+    if (apb_psel && (!apb_penable || !ready))
+      apb_prdata <= read_data;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!presetn)
+      apb_pslverr <= 1'b0;
+    else if (apb_psel && (!apb_penable || !ready))
       apb_pslverr <= apb_pwrite ? !writable : !mapped;
-    end
   end
 
 endmodule

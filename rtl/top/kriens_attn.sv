@@ -189,40 +189,48 @@ module kriens_attn (
   );
 
   // QUERY STORE
-  logic [3:0]        capture_req;
-  logic [3:0][7:0]   capture_token;
-  logic [3:0][255:0] capture_data;
-  logic [3:0]        write_ack;
-  logic              egress_read;
-  logic [7:0]        egress_read_token;
-  logic [1:0]        egress_read_head;
-  logic [3:0][255:0] read_data;
-  logic [3:0][3:0]   read_tile;
-  logic [3:0]        read_egress;
-  logic [3:0][5:0]   read_row;
+  logic [3:0]           capture_req;
+  logic [3:0][7:0]      capture_token;
+  logic [3:0][255:0]    capture_data;
+  logic [3:0]           write_ack;
+  logic                 egress_read;
+  logic [7:0]           egress_read_token;
+  logic [1:0]           egress_read_head;
+  logic [3:0][255:0]    read_data;
+  logic [3:0][3:0]      read_tile;
+  logic [3:0][7:0][4:0] read_pick;
+  logic [3:0][7:0]      returned_addr;
+  logic                 egress_return_valid;
+  logic [7:0]           egress_return_token;
+  logic [1:0]           egress_return_head;
+  logic [255:0]         egress_return_data;
 
   q_crossbar u_store (
-    .clk              (clk),
-    .rst_n            (store_rst_n),
-    .scan_en          (scan_en),
-    .tile_read_req    (tile_qrd_valid),
-    .tile_read_token  (tile_qrd_token),
-    .tile_write_req   (capture_req),
-    .tile_write_token (capture_token),
-    .tile_write_data  (capture_data),
-    .tile_write_ack   (write_ack),
-    .ingress_req      (q_valid),
-    .ingress_token    (beat_token),
-    .ingress_head     (beat_head),
-    .ingress_data     (beat_data),
-    .ingress_ack      (q_ack),
-    .egress_req       (egress_read),
-    .egress_token     (egress_read_token),
-    .egress_head      (egress_read_head),
-    .read_data        (read_data),
-    .read_tile        (read_tile),
-    .read_egress      (read_egress),
-    .read_row         (read_row)
+    .clk                 (clk),
+    .rst_n               (store_rst_n),
+    .scan_en             (scan_en),
+    .tile_read_req       (tile_qrd_valid),
+    .tile_read_token     (tile_qrd_token),
+    .tile_write_req      (capture_req),
+    .tile_write_token    (capture_token),
+    .tile_write_data     (capture_data),
+    .tile_write_ack      (write_ack),
+    .ingress_req         (q_valid),
+    .ingress_token       (beat_token),
+    .ingress_head        (beat_head),
+    .ingress_data        (beat_data),
+    .ingress_ack         (q_ack),
+    .egress_req          (egress_read),
+    .egress_token        (egress_read_token),
+    .egress_head         (egress_read_head),
+    .read_data           (read_data),
+    .read_tile           (read_tile),
+    .read_pick           (read_pick),
+    .returned_addr       (returned_addr),
+    .egress_return_valid (egress_return_valid),
+    .egress_return_token (egress_return_token),
+    .egress_return_head  (egress_return_head),
+    .egress_return_data  (egress_return_data)
   );
 
   // HUB REGISTERS NEXT TO EACH TILE
@@ -234,56 +242,92 @@ module kriens_attn (
 
   for (genvar h = 0; h < 4; h++) begin : g_hub
 
-    // Tile input, a K/V row from ingress or a Q row from a bank
+    // Tile input, a K/V row from ingress or a Q row from the store. The
+    // forward register takes the bank select and sits by the banks, and the
+    // input register next to the tile takes the forward register alone. Each
+    // 32-bit slice picks a bank by its own copy of the read's destination.
     logic         kv_here;
-    logic         q_return;
+    logic         q_here;
+    logic [7:0]   q_slice;
     logic [7:0]   q_token;
-    logic [255:0] q_data;
+    logic [255:0] forward_next;
+    logic         forward_valid;
+    logic [1:0]   forward_kind;
+    logic [7:0]   forward_token;
+    logic [255:0] forward_row;
+    logic         forward_clk;
+    logic [255:0] in_row;
     logic         in_clk;
-
-    always_comb begin
-      q_return = 1'b0;
-      q_token  = 8'd0;
-      q_data   = '0;
-      for (int b = 0; b < 4; b++) begin
-        if (read_tile[b][h]) begin
-          q_return = 1'b1;
-          q_token  = q_token | {read_row[b], 2'(b - h)};
-          q_data   = q_data | read_data[b];
-        end
-      end
-    end
 
     assign kv_here = kv_valid && (beat_head == 2'(h));
 
-    always_ff @(posedge clk) begin
-      if (!tile_rst_n[h])
-        tile_in_valid[h] <= 1'b0;
-      else
-        tile_in_valid[h] <= kv_here || q_return;
+    always_comb begin
+      q_here       = 1'b0;
+      q_slice      = 8'd0;
+      q_token      = 8'd0;
+      forward_next = '0;
+      for (int b = 0; b < 4; b++) begin
+        if (read_tile[b][h]) begin
+          q_here  = 1'b1;
+          q_token = q_token | {returned_addr[b][7:2], 2'(b - h)};
+        end
+        for (int s = 0; s < 8; s++) begin
+          if (read_pick[b][s][h]) begin
+            q_slice[s]               = 1'b1;
+            forward_next[32*s +: 32] = forward_next[32*s +: 32] | read_data[b][32*s +: 32];
+          end
+        end
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (!q_slice[s])
+          forward_next[32*s +: 32] = beat_data[32*s +: 32];
+      end
     end
 
     always_ff @(posedge clk) begin
-      if (q_return) begin
-        tile_in_kind[h]  <= 2'd2;
-        tile_in_token[h] <= q_token;
-      end else if (kv_here) begin
-        tile_in_kind[h]  <= {1'b0, kv_value};
-        tile_in_token[h] <= beat_token;
+      if (!tile_rst_n[h]) begin
+        forward_valid    <= 1'b0;
+        tile_in_valid[h] <= 1'b0;
+      end else begin
+        forward_valid    <= kv_here || q_here;
+        tile_in_valid[h] <= forward_valid;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (q_here) begin
+        forward_kind  <= 2'd2;
+        forward_token <= q_token;
+      end else if (kv_here) begin
+        forward_kind  <= {1'b0, kv_value};
+        forward_token <= beat_token;
+      end
+      if (forward_valid) begin
+        tile_in_kind[h]  <= forward_kind;
+        tile_in_token[h] <= forward_token;
+      end
+    end
+
+    clock_gate u_gate_forward (
+      .clk     (clk),
+      .enable  (kv_here || q_here),
+      .scan_en (scan_en),
+      .gclk    (forward_clk)
+    );
+
+    always_ff @(posedge forward_clk) begin
+      forward_row <= forward_next;
     end
 
     clock_gate u_gate_in (
       .clk     (clk),
-      .enable  (kv_here || q_return),
+      .enable  (forward_valid),
       .scan_en (scan_en),
       .gclk    (in_clk)
     );
 
-    logic [255:0] in_row;
-
     always_ff @(posedge in_clk) begin
-      in_row <= q_return ? q_data : beat_data;
+      in_row <= forward_row;
     end
 
     assign tile_in_data[h] = in_row;
@@ -617,8 +661,10 @@ module kriens_attn (
     .read_valid      (egress_read),
     .read_token      (egress_read_token),
     .read_head       (egress_read_head),
-    .return_valid    (read_egress),
-    .return_data     (read_data),
+    .return_valid    (egress_return_valid),
+    .return_token    (egress_return_token),
+    .return_head     (egress_return_head),
+    .return_data     (egress_return_data),
     .out_take        (out_take),
     .out_valid       (egress_valid),
     .out_data        (npu_out_data),

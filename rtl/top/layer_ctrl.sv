@@ -70,13 +70,14 @@ module layer_ctrl (
   end
 
   // SEQUENCE
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     COPY,
     CHECK,
     SETUP,
     BROADCAST,
     LAST_WORD,
+    COUNT,
     START,
     RUN
   } state_t;
@@ -148,6 +149,8 @@ module layer_ctrl (
           if (word_index == 4'd12)
             state <= LAST_WORD;
         LAST_WORD:
+          state <= COUNT;
+        COUNT:
           state <= START;
         START: begin
           state <= RUN;
@@ -175,7 +178,15 @@ module layer_ctrl (
   end
 
   assign layer_setup = (state == SETUP);
-  assign layer_start = (state == START);
+
+  // The start pulse fans out across the hub, so it comes from a flop. COUNT
+  // always leads to START.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      layer_start <= 1'b0;
+    else
+      layer_start <= (state == COUNT);
+  end
 
   // LAYER START STATUS
   // The tiles clear QLAT a few cycles after ctl_layer_start of a first layer,
@@ -257,6 +268,11 @@ module layer_ctrl (
     live_bits <= mask_words[16*word_index +: 16];
   end
 
+  // The count of each word is registered before it is added, and the COUNT
+  // state lets the last word reach live_count before the layer starts.
+  logic       count_valid;
+  logic [4:0] word_count_q;
+
   always_comb begin
     word_count = 5'd0;
     for (int j = 0; j < 16; j++)
@@ -264,10 +280,21 @@ module layer_ctrl (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      count_valid <= 1'b0;
+    else
+      count_valid <= live_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    word_count_q <= word_count;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n || state == SETUP)
       live_count <= 8'd0;
-    else if (live_valid)
-      live_count <= live_count + {3'd0, word_count};
+    else if (count_valid)
+      live_count <= live_count + {3'd0, word_count_q};
   end
 
   // STATUS WORD

@@ -20,8 +20,10 @@ module npu_egress (
   output logic                read_valid,
   output logic [7:0]          read_token,
   output logic [1:0]          read_head,
-  input  logic [3:0]          return_valid,   // per bank
-  input  logic [3:0][255:0]   return_data,
+  input  logic                return_valid,
+  input  logic [7:0]          return_token,
+  input  logic [1:0]          return_head,
+  input  logic [255:0]        return_data,
 
   // NPU link
   input  logic                out_take,       // out_valid and out_ready at this edge
@@ -55,20 +57,7 @@ module npu_egress (
   logic       last_token;
   logic       advance;
   logic       issue;
-
-  // Row entries
-  logic [1:0]      allocated;
-  logic [1:0]      filled;
-  logic            head;
-  logic            tail;
-  logic            entry_free;
-  logic            reading;
-  logic            returned;
-  logic            fill_entry;
-  logic [1:0][7:0] entry_token;
-  logic [1:0][1:0] entry_head;
-  logic            shown;         // entry on the link
-  logic            out_take_q;    // the head entry was taken at the last edge
+  logic       idle;
 
   logic [255:0] next_mask_words;
 
@@ -125,7 +114,7 @@ module npu_egress (
           if (issue)
             issue_head <= issue_head + 2'd1;
         DRAIN:
-          if (allocated == 2'd0) begin
+          if (idle) begin
             state <= IDLE;
             done  <= 1'b1;
           end
@@ -143,97 +132,81 @@ module npu_egress (
   end
 
   // READ ISSUE
-  // One read at a time, so rows return in order through a single mux. A read
-  // takes the next of two entries in ring order.
-  assign returned   = (return_valid != 4'd0);
-  assign entry_free = !allocated[tail];
-  assign issue      = (state == ISSUE) && entry_free && (!reading || returned);
+  // One read at a time. The returned row waits in the store's egress return
+  // register until the output register is free, and the next read is issued
+  // as it moves on.
+  logic reading;      // a read is on its way
+  logic held;         // the return register holds a row for the output
+  logic move;
+  logic moved;        // the output register loaded at the last edge
+  logic shown;        // out_valid, one cycle later
+
+  // The output register counts as busy from the move until a cycle after
+  // the transfer, so that only the valid flop sees the link's ready.
+  assign move  = held && !moved && !shown;
+  assign issue = (state == ISSUE) && !reading && (!held || move);
+  assign idle  = !reading && !held && !moved && !shown;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       read_valid <= 1'b0;
-    else
+      reading    <= 1'b0;
+      held       <= 1'b0;
+      moved      <= 1'b0;
+      shown      <= 1'b0;
+    end else begin
       read_valid <= issue;
+      if (issue)
+        reading <= 1'b1;
+      else if (return_valid)
+        reading <= 1'b0;
+      if (return_valid)
+        held <= 1'b1;
+      else if (move)
+        held <= 1'b0;
+      moved <= move;
+      shown <= out_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_token        <= token;
-      read_head         <= issue_head;
-      entry_token[tail] <= token;
-      entry_head[tail]  <= issue_head;
-      fill_entry        <= tail;
+      read_token <= token;
+      read_head  <= issue_head;
     end
-  end
-
-  // ENTRY STATE
-  // The link's ready loads only the shown pointer. The rest of the entry
-  // state follows a cycle later through head, so the entry just taken is
-  // released while the output already shows the next one.
-  assign out_take_q = shown ^ head;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      shown     <= 1'b0;
-      head      <= 1'b0;
-      allocated <= 2'd0;
-      filled    <= 2'd0;
-      tail      <= 1'b0;
-      reading   <= 1'b0;
-    end else begin
-      shown <= shown ^ out_take;
-      head  <= shown;
-      if (out_take_q) begin
-        allocated[head] <= 1'b0;
-        filled[head]    <= 1'b0;
-      end
-      if (returned) begin
-        filled[fill_entry] <= 1'b1;
-        reading            <= 1'b0;
-      end
-      if (issue) begin
-        allocated[tail] <= 1'b1;
-        filled[tail]    <= 1'b0;
-        tail            <= !tail;
-        reading         <= 1'b1;
-      end
-    end
-  end
-
-  // ENTRY DATA
-  logic [255:0]      return_row;
-  logic [1:0][255:0] entry_data;
-
-  always_comb begin
-    return_row = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (return_valid[b])
-        return_row = return_row | return_data[b];
-    end
-  end
-
-  for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic         entry_clk;
-    logic [255:0] row;
-
-    clock_gate u_gate_entry (
-      .clk     (clk),
-      .enable  (returned && fill_entry == 1'(e)),
-      .scan_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      row <= return_row;
-    end
-
-    assign entry_data[e] = row;
   end
 
   // LINK OUTPUT
-  assign out_valid = filled[shown];
-  assign out_data  = entry_data[shown];
-  assign out_token = entry_token[shown];
-  assign out_head  = entry_head[shown];
+  // Every output comes from a flop, and the link's ready loads only the
+  // valid flop. Valid stays low for two cycles after each transfer, which is
+  // less than a read takes.
+  logic out_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else if (out_valid)
+      out_valid <= !out_take;
+    else
+      out_valid <= move;
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      out_token <= return_token;
+      out_head  <= return_head;
+    end
+  end
+
+  clock_gate u_gate_out (
+    .clk     (clk),
+    .enable  (move),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= return_data;
+  end
 
 endmodule

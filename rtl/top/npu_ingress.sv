@@ -30,76 +30,84 @@ module npu_ingress (
   output logic [7:0]   q_count
 );
 
-  // SKID BUFFER
+  // LINK REGISTERS
+  // The accept term arrives late from the port, so it loads only the landed
+  // flop. The landing register takes the link data in every ready cycle, and
+  // a beat that lands is always forwarded at the next edge. Ready is set
+  // from flops alone, as if every ready cycle brought a beat, and only when
+  // that beat can be forwarded at once, so the row path has no select.
   logic         ready_q;
-  logic [1:0]   fill;
-  logic [11:0]  beats_left;
-  logic [1:0]   fill_next;
-  logic [11:0]  beats_left_next;
-  logic [11:0]  beats_left_less;
-  logic         beats_left_one;
-  logic         pop;
-  logic         entry0_load;
-  logic         entry1_load;
-  logic         entry0_clk;
-  logic         entry1_clk;
-  logic [255:0] entry0;
-  logic [255:0] entry1;
+  logic         ready_copy;     // ready_q for the logic here, so ready_q drives only the port side
+  logic         ready_next;
+  logic         landed;         // a beat was accepted at the last edge
+  logic [11:0]  beats_left;     // beats of the layer not yet landed
+  logic [11:0]  kv_left;        // K and V beats of the layer not yet landed
+  logic         more_beats;
+  logic         kv_next;
+  logic         q_free;
+  logic         q_busy;         // a Q row waits for the store
+  logic         land_clk;
+  logic [255:0] land_data;
 
-  // The accept term arrives late from the port, so it only selects between
-  // values prepared from flops.
-  assign beats_left_less = beats_left - 12'd1;
-  assign beats_left_one  = (beats_left == 12'd1);
-  assign fill_next       = fill + {1'b0, in_accept} - {1'b0, pop};
-  assign beats_left_next = in_accept ? beats_left_less : beats_left;
+  // A K or V beat can always be forwarded, since the search for its token
+  // ends before the token's first beat. A beat that may be a Q row waits
+  // until the previous Q row is written. Counting this cycle's possible
+  // accept keeps the next beat's kind certain. The search that starts with
+  // the last K or V beat ends by the time the first Q row can land.
+  assign more_beats = (beats_left > 12'(landed) + 12'(ready_copy));
+  assign kv_next    = (kv_left > 12'(landed) + 12'(ready_copy));
+  assign q_free     = !landed && !ready_copy && !(q_busy && !q_ack);
+  assign ready_next = more_beats && (kv_next || q_free);
 
+  // The raw reset port blocks the link until the synchronized reset has
+  // cleared these flops, and they start known from reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q    <= 1'b0;
-      fill       <= 2'd0;
-      beats_left <= 12'd0;
-      in_offered <= 1'b0;
+      ready_copy <= 1'b0;
+      landed     <= 1'b0;
     end else begin
-      ready_q    <= !fill_next[1] && (beats_left != 12'd0) && !(in_accept && beats_left_one);
-      fill       <= fill_next;
-      in_offered <= in_valid;
-      if (layer_start)
+      ready_q    <= ready_next;
+      ready_copy <= ready_next;
+      landed     <= in_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_offered <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_left <= 12'd0;
+      kv_left    <= 12'd0;
+    end else begin
+      if (layer_start) begin
         beats_left <= {1'b0, live_count, 3'd0} + {2'b0, live_count, 2'd0};
-      else
-        beats_left <= beats_left_next;
+        kv_left    <= {1'b0, live_count, 3'd0};
+      end else if (landed) begin
+        beats_left <= beats_left - 12'd1;
+        if (kv_left != 12'd0)
+          kv_left <= kv_left - 12'd1;
+      end
     end
   end
 
   assign in_ready = ready_q;
 
-  // The head entry refills from the link, or from entry 1 when the buffer is full.
-  assign entry0_load = (in_accept && (fill == 2'd0 || pop)) || (fill[1] && pop);
-  assign entry1_load = in_accept && (fill == 2'd1) && !pop;
-
-  clock_gate u_gate_entry0 (
+  clock_gate u_gate_land (
     .clk     (clk),
-    .enable  (entry0_load),
+    .enable  (ready_q),
     .scan_en (scan_en),
-    .gclk    (entry0_clk)
+    .gclk    (land_clk)
   );
 
-  clock_gate u_gate_entry1 (
-    .clk     (clk),
-    .enable  (entry1_load),
-    .scan_en (scan_en),
-    .gclk    (entry1_clk)
-  );
-
-  always_ff @(posedge entry0_clk) begin
-    entry0 <= fill[1] ? entry1 : in_data;
-  end
-
-  always_ff @(posedge entry1_clk) begin
-    entry1 <= in_data;
+  always_ff @(posedge land_clk) begin
+    land_data <= in_data;
   end
 
   // BEAT SEQUENCE
-  logic       active;
+  // Every landed beat is forwarded in the next cycle.
   logic       q_phase;
   logic [2:0] beat;
   logic [7:0] ordinal;
@@ -112,27 +120,21 @@ module npu_ingress (
   logic [7:0] search_token;
   logic [7:0] pop_token;
   logic       token_known;
-  logic       q_busy;
 
-  // Q rows are written straight from beat_data, so a Q beat waits until the
-  // bank has acknowledged the previous one.
   assign last_beat   = q_phase ? (beat[1:0] == 2'd3) : (beat == 3'd7);
   assign token_known = (beat != 3'd0) || search_ready;
   assign pop_token   = (beat == 3'd0) ? search_token : token;
-  assign pop         = active && (fill != 2'd0) && token_known && !(q_phase && q_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active  <= 1'b0;
       q_phase <= 1'b0;
       beat    <= 3'd0;
       ordinal <= 8'd0;
     end else if (layer_start) begin
-      active  <= 1'b1;
       q_phase <= 1'b0;
       beat    <= 3'd0;
       ordinal <= 8'd0;
-    end else if (pop) begin
+    end else if (landed) begin
       if (!last_beat) begin
         beat <= beat + 3'd1;
       end else begin
@@ -142,7 +144,6 @@ module npu_ingress (
         end else begin
           ordinal <= 8'd0;
           q_phase <= 1'b1;
-          active  <= !q_phase;
         end
       end
     end
@@ -152,15 +153,17 @@ module npu_ingress (
   // current by the token's last beat.
   always_ff @(posedge clk) begin
     last_token <= (ordinal == live_count - 8'd1);
-    if (pop && beat == 3'd0)
+    if (landed && beat == 3'd0)
       token <= search_token;
   end
+
+  a_forward : assert property (@(posedge clk) disable iff (!rst_n) landed |-> token_known && !(q_phase && q_busy));
 
   // TOKEN MAPPING
   // Each token takes at least four beats, so the search for its successor,
   // started when its first beat leaves, is ready in time.
-  assign search_first = layer_start || (pop && last_beat && last_token);
-  assign search_start = search_first || (pop && beat == 3'd0);
+  assign search_first = layer_start || (landed && last_beat && last_token);
+  assign search_start = search_first || (landed && beat == 3'd0);
 
   live_search u_search (
     .clk        (clk),
@@ -178,13 +181,13 @@ module npu_ingress (
 
   clock_gate u_gate_beat (
     .clk     (clk),
-    .enable  (pop),
+    .enable  (landed),
     .scan_en (scan_en),
     .gclk    (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_data <= entry0;
+    beat_data <= land_data;
   end
 
   always_ff @(posedge clk) begin
@@ -192,13 +195,13 @@ module npu_ingress (
       kv_valid <= 1'b0;
       q_valid  <= 1'b0;
     end else begin
-      kv_valid <= pop && !q_phase;
-      q_valid  <= pop && q_phase;
+      kv_valid <= landed && !q_phase;
+      q_valid  <= landed && q_phase;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (landed) begin
       kv_value   <= beat[2];
       beat_head  <= beat[1:0];
       beat_token <= pop_token;
@@ -206,15 +209,18 @@ module npu_ingress (
   end
 
   // Q ROW COMPLETION
+  // Q rows are written straight from beat_data, so a Q beat waits until the
+  // store has acknowledged the previous one. A beat that lands after the
+  // last K or V beat is a Q row.
   logic [1:0] token_rows;
 
   always_ff @(posedge clk) begin
     if (!rst_n || layer_setup) begin
-      q_busy       <= 1'b0;
+      q_busy     <= 1'b0;
       token_rows <= 2'd0;
-      q_count      <= 8'd0;
+      q_count    <= 8'd0;
     end else begin
-      if (pop && q_phase)
+      if (landed && kv_left == 12'd0)
         q_busy <= 1'b1;
       else if (q_ack)
         q_busy <= 1'b0;

@@ -128,7 +128,7 @@ module rank_unit (
   logic [255:0] search_mask;
 
   assign search_mask = {112'd0, layer_mask[207:64]};
-  assign index_valid = (index != 8'(SEARCH_TOKENS));
+  assign index_valid = (index < 8'(SEARCH_TOKENS));
   assign index_live  = search_mask[index];
 
   // PROBABILITY MEMORY
@@ -142,9 +142,11 @@ module rank_unit (
   logic [31:0] ram_rdata;
   logic        acc_live;
   logic [26:0] acc;
+  logic        sum_live;
+  logic [26:0] sum;
 
   assign compute_read  = computing && phase == 2'd0 && index_valid;
-  assign compute_write = computing && phase == 2'd3 && index != 8'd0;
+  assign compute_write = computing && phase == 2'd1 && index >= 8'd2;
   assign select_read   = selecting && index_valid;
 
   assign ram_ce = queue_pop | compute_read | compute_write | select_read;
@@ -154,7 +156,7 @@ module rank_unit (
     if (queue_pop)
       ram_addr = queue_token[read_ptr[1:0]];
     else if (compute_write)
-      ram_addr = index + 8'd63;
+      ram_addr = index + 8'd62;
     else
       ram_addr = index + 8'd64;
   end
@@ -164,7 +166,7 @@ module rank_unit (
       for (int h = 0; h < 4; h++)
         ram_wdata[8*h +: 8] = queue_exp[h][read_ptr[1:0]];
     end else begin
-      ram_wdata = {acc_live, 4'd0, acc};
+      ram_wdata = {sum_live, 4'd0, sum};
     end
   end
 
@@ -199,22 +201,46 @@ module rank_unit (
 
   // PROBABILITY SUMS
 
-  // One multiplier serves the four heads in turn. A token takes four cycles:
-  // read in phase 0, capture in phase 1, products of heads 0 to 3 in phases
-  // 2, 3, 0 and 1, and its sum is written in phase 3 of the next token.
-  logic [1:0]  head;
-  logic [24:0] product;
-  logic        word_live;
-  logic [15:0] ratio_sum;               // S' x ratio, added one live token at a time
+  // One multiplier serves the four heads in turn. A token takes four cycles.
+  // Token i is read in phase 0 of its slot and captured in phase 1. The
+  // operands of heads 0 to 3 are registered in phases 1, 2, 3 and 0, the two
+  // half products a cycle later and the product a cycle after that, so the
+  // sum is complete in phase 0 of slot i+2 and written in phase 1, while
+  // phase 0 holds the read of token i+2. Selecting operands a cycle ahead
+  // keeps the head select off the multiplier, and the split multiply keeps
+  // each stage within the clock.
+  logic [1:0]   phase_next;
+  logic [1:0]   head_next;
+  logic [31:0]  word_next;
+  logic [7:0]   exp_operand;
+  logic [16:0]  recip_operand;
+  logic [20:0]  partial_low;
+  logic [20:0]  partial_high;
+  logic [24:0]  product;
+  logic         word_live;
+  logic [15:0]  ratio_sum;              // S' x ratio, added one live token at a time
 
-  assign head = {~phase[1], phase[0]};
+  assign phase_next = phase + 2'd1;
+  assign head_next  = {~phase_next[1], phase_next[0]};
+  assign word_next  = read_d1 ? ram_rdata : word;
 
   always_ff @(posedge clk) begin
     if (computing) begin
-      product <= 25'(word[8*head +: 8]) * 25'(recip[head]);
-      if (phase == 2'd3) begin
+      exp_operand   <= word_next[8*head_next +: 8];
+      recip_operand <= recip[head_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (computing) begin
+      partial_low  <= 21'(exp_operand[3:0]) * 21'(recip_operand);
+      partial_high <= 21'(exp_operand[7:4]) * 21'(recip_operand);
+      product      <= 25'(partial_low) + (25'(partial_high) << 4);
+      if (phase == 2'd0) begin
         acc      <= 27'(product);
         acc_live <= word_live;
+        sum      <= acc;
+        sum_live <= acc_live;
       end else begin
         acc <= acc + 27'(product);
       end
@@ -263,10 +289,23 @@ module rank_unit (
   assign kept_shift = selecting & tie_pass & hit_valid;
   assign word_sum   = {1'b0, word[26:0]};
 
+  // The trial values are registered once theta and the digit have moved, so
+  // that each compare starts from flops. The first word of a pass comes at
+  // least two cycles after that move.
+  logic [27:0] trial_low;
+  logic [27:0] trial_high;
+  logic [27:0] trial_both;
+
   always_ff @(posedge clk) begin
-    hit[1] <= word_valid && word[31] && word_sum >= (theta | digit_low);
-    hit[2] <= word_valid && word[31] && word_sum >= (theta | digit_high);
-    hit[3] <= word_valid && word[31] && word_sum >= (theta | digit_low | digit_high);
+    trial_low  <= theta | digit_low;
+    trial_high <= theta | digit_high;
+    trial_both <= theta | digit_low | digit_high;
+  end
+
+  always_ff @(posedge clk) begin
+    hit[1] <= word_valid && word[31] && word_sum >= trial_low;
+    hit[2] <= word_valid && word[31] && word_sum >= trial_high;
+    hit[3] <= word_valid && word[31] && word_sum >= trial_both;
     equal  <= word_sum == theta;
   end
 
@@ -284,7 +323,7 @@ module rank_unit (
   logic       tie_room;
   logic       keep;
 
-  assign compute_end = computing && phase == 2'd3 && !index_valid;
+  assign compute_end = computing && phase == 2'd1 && index == 8'(SEARCH_TOKENS + 1);
   assign pass_end    = selecting && !index_valid && !read_d1 && !word_valid && !hit_valid;
   assign tie_room    = above_count < keep_count;
   assign keep        = hit[1] && (!equal || tie_room);
@@ -328,8 +367,10 @@ module rank_unit (
       index <= 8'd0;
     end else if (computing) begin
       phase <= phase + 2'd1;
-      if (phase == 2'd3)
-        index <= index_valid ? index + 8'd1 : 8'd0;
+      if (compute_end)
+        index <= 8'd0;
+      else if (phase == 2'd3)
+        index <= index + 8'd1;
     end else if (selecting) begin
       if (index_valid)
         index <= index + 8'd1;
