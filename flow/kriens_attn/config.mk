@@ -52,6 +52,15 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
+# SCAN CHAINS
+# 16 chains on clk, each through two tile chains and a share of the top's
+# own flops, and one chain on pclk. They are stitched by location after the
+# timing-driven global placement, so that the order follows the final
+# places of the flops.
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
+export SCAN_CLOCKS           = clk 16 pclk 1
+export SCAN_TILE_CHAINS      = $(LEVEL_BUILD)/../head_tile/scan/chains.txt
+
 # PLACEMENT
 export PLACE_DENSITY          = 0.5
 export GPL_TIMING_DRIVEN      = 1

@@ -26,10 +26,11 @@ place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list [expr { $die_
 
 # INTERFACES
 # NPU on the west edge along the hub, APB on the north edge west of the
-# middle, resets and scan east of it
-set_io_pin_constraint -pin_names [ports_like $block {npu_*}] \
+# middle, scan east of it. The core reset sits with the NPU ports because
+# its raw path gates npu_in_ready and npu_out_valid within one period.
+set_io_pin_constraint -pin_names [ports_like $block {npu_* rst_n}] \
   -region left:[format "%.3f-%.3f" $hub_bottom [expr { $die_height - 2.0 }]]
 set_io_pin_constraint -pin_names [ports_like $block {apb_* pclk presetn}] \
   -region top:[format "%.3f-%.3f" 2.0 $middle]
-set_io_pin_constraint -pin_names [ports_like $block {rst_n scan_*}] \
+set_io_pin_constraint -pin_names [ports_like $block {scan_*}] \
   -region top:[format "%.3f-%.3f" $middle [expr { $die_width - 10.0 }]]
