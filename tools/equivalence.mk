@@ -12,7 +12,7 @@ EQCHECK_REMOVE_head_tile    := scan_out
 EQCHECK_CLOCKS_head_tile    := clk
 EQCHECK_CONSTANTS_head_tile := scan_en: 0
 
-eqcheck-head_tile: $(EQCHECK_NETLIST_head_tile)
+equivalence-head_tile: $(EQCHECK_NETLIST_head_tile)
 
 eqcheck_comma := ,
 eqcheck_list   = $(subst ' ','$(eqcheck_comma) ',$(patsubst %,'%',$(strip $(1))))
@@ -21,7 +21,7 @@ eqcheck_list   = $(subst ' ','$(eqcheck_comma) ',$(patsubst %,'%',$(strip $(1)))
 # folder, so it runs in the resolved build folder and reads from in/ below.
 # Only exit 0 is a pass, since a real difference can also end without an
 # answer.
-$(addprefix eqcheck-,$(EQCHECK_LEVELS)): eqcheck-%: FORCE
+$(addprefix equivalence-,$(EQCHECK_LEVELS)): equivalence-%: FORCE
 	@rm -rf $(BUILD)/eqcheck/$*
 	@mkdir -p $(BUILD)/eqcheck/$*/in $(BUILD)/eqcheck/$*/out
 	$(GATESYN) ref --top $* $(addprefix --lib ,$(SYNTH_LIBS_$*)) --ignore-assertions \
