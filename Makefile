@@ -61,13 +61,19 @@ SYNTH_INPUTS_head_tile   := $(RTL_head_tile) $(SDC_head_tile) tools/synth.tcl
 SYNTH_INPUTS_kriens_attn := $(RTL_kriens_attn) $(SDC_kriens_attn) tools/synth.tcl $(TILE_SLOW_LIB)
 
 FLOORPLAN_INPUTS_head_tile   := flow/head_tile/config.mk flow/head_tile/macros.tcl flow/head_tile/pdn.tcl \
-                                flow/common/tapcell.tcl flow/common/scan_swap.tcl
+                                flow/common/tapcell.tcl flow/common/scan_swap.tcl flow/common/wire_rc.tcl
 FLOORPLAN_INPUTS_kriens_attn := flow/kriens_attn/config.mk flow/kriens_attn/macros.tcl flow/kriens_attn/pdn.tcl \
                                 flow/common/tapcell.tcl flow/common/scan_swap.tcl \
                                 $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 
-PLACE_INPUTS_head_tile   := flow/head_tile/pins.tcl
-PLACE_INPUTS_kriens_attn := flow/kriens_attn/pins.tcl
+PLACE_INPUTS_head_tile   := flow/head_tile/pins.tcl flow/common/scan_stitch.tcl
+PLACE_INPUTS_kriens_attn := flow/kriens_attn/pins.tcl flow/common/scan_stitch.tcl \
+                            $(BUILD)/head_tile/scan/chains.txt
+
+CTS_INPUTS_head_tile   := flow/common/cts_repair.tcl flow/common/report_timing.tcl
+GRT_INPUTS_head_tile   := flow/common/report_timing.tcl
+ROUTE_INPUTS_head_tile := flow/common/route_repair.tcl flow/common/report_timing.tcl
+FINAL_INPUTS_head_tile := flow/common/report_final.tcl flow/common/image.tcl
 
 LEFS_head_tile   := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 LEFS_kriens_attn := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF)
@@ -131,6 +137,7 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.key
 # Each level runs the stock flow in its own work folder. Its synthesis step
 # only copies the netlist, and -o keeps later calls from repeating it.
 results_of = $(CURDIR)/$(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+logs_of    = $(CURDIR)/$(BUILD)/$(1)/orfs/logs/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
@@ -173,27 +180,104 @@ $(BUILD)/%/place.done: $(BUILD)/%/place.key $(BUILD)/%/floorplan.done
 	@grep -E '^(wns|tns)' $(BUILD)/$*/place/timing.txt
 	touch $@
 
+# SIGN-OFF CORNERS
+# Reports and views load one corner in each session, as sign-off does. With
+# several loaded, the fast view would get the slow clock-to-output.
+corner_tag_slow    := SS
+corner_tag_typical := TT
+corner_tag_fast    := FF
+
+define report_final
+IN_ODB=$(call results_of,$(1))/6_final.odb IN_SPEF=$(BUILD)/$(1)/final/$(1).spef IN_SDC=$(SDC_$(1)) \
+LIBS="$(call corner_libs,$(corner_tag_$(3))) $(SRAM_LIBS)" CORNER=$(3) SIGNOFF_MODE=$(2) \
+$(PNR_COMMAND) flow/common/report_final.tcl > $(BUILD)/$(1)/final/timing_$(2)_$(3).txt 2>&1 \
+|| { tail -20 $(BUILD)/$(1)/final/timing_$(2)_$(3).txt; exit 1; }
+
+endef
+
+define write_views
+IN_ODB=$(call results_of,$(1))/6_final.odb IN_SPEF=$(BUILD)/$(1)/final/$(1).spef IN_SDC=$(SDC_$(1)) \
+LIBS="$(call corner_libs,$(corner_tag_$(2))) $(SRAM_LIBS)" CORNER=$(2) SIGNOFF_MODE=func OUT_DIR=$(BUILD)/$(1)/abstract \
+$(PNR_COMMAND) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract/$(2).log 2>&1 \
+|| { tail -20 $(BUILD)/$(1)/abstract/$(2).log; exit 1; }
+
+endef
+
+# CLOCK TREE
+cts-%: $(BUILD)/%/cts.done ;
+
+$(BUILD)/%/cts.key: FORCE
+	$(call write_key,$(CTS_INPUTS_$*),$(PNR_DONT_USE))
+
+$(BUILD)/%/cts.done: $(BUILD)/%/cts.key $(BUILD)/%/place.done
+	$(call orfs,$*) clean_cts
+	/usr/bin/time -f '%e' -o $(BUILD)/$*/cts.seconds $(call orfs,$*) cts
+	@mkdir -p $(BUILD)/$*/cts
+	grep -E '^(corner|Design area)' $(call logs_of,$*)/4_1_cts.log | tee $(BUILD)/$*/cts/timing.txt
+	touch $@
+
+# ROUTING
+# Global routing is judged on its own before detailed routing starts.
+grt-%: $(BUILD)/%/grt.done ;
+
+$(BUILD)/%/grt.key: FORCE
+	$(call write_key,$(GRT_INPUTS_$*),$(PNR_DONT_USE))
+
+$(BUILD)/%/grt.done: $(BUILD)/%/grt.key $(BUILD)/%/cts.done
+	$(call orfs,$*) clean_route
+	/usr/bin/time -f '%e' -o $(BUILD)/$*/grt.seconds $(call orfs,$*) grt
+	@mkdir -p $(BUILD)/$*/grt
+	grep -E '^(corner|Design area|\[INFO GRT-0096\])' $(call logs_of,$*)/5_1_grt.log | tee $(BUILD)/$*/grt/timing.txt
+	touch $@
+
+route-%: $(BUILD)/%/route.done ;
+
+$(BUILD)/%/route.key: FORCE
+	$(call write_key,$(ROUTE_INPUTS_$*),$(PNR_DONT_USE))
+
+$(BUILD)/%/route.done: $(BUILD)/%/route.key $(BUILD)/%/grt.done
+	rm -f $(call results_of,$*)/5_2_route.odb $(call results_of,$*)/5_3_fillcell.odb \
+	  $(call results_of,$*)/5_route.odb $(call results_of,$*)/5_route.sdc
+	/usr/bin/time -f '%e' -o $(BUILD)/$*/route.seconds $(call orfs,$*) route
+	@mkdir -p $(BUILD)/$*/route
+	grep -E '^(corner|Design area|\[INFO DRT-0199\])' $(call logs_of,$*)/5_2_route.log | tee $(BUILD)/$*/route/timing.txt
+	touch $@
+
+# FINISH
+# The final report, the database and DEF, the netlist, the extracted
+# parasitics and the GDS. Copies of these go to the level's final folder.
+final-%: $(BUILD)/%/final.done ;
+gds-%: $(BUILD)/%/final.done ;
+
+$(BUILD)/%/final.key: FORCE
+	$(call write_key,$(FINAL_INPUTS_$*) $(SDC_$*),$(PNR_DONT_USE) slow fast func shift)
+
+$(BUILD)/%/final.done: $(BUILD)/%/final.key $(BUILD)/%/route.done
+	$(call orfs,$*) clean_finish
+	/usr/bin/time -f '%e' -o $(BUILD)/$*/final.seconds $(call orfs,$*) finish
+	@mkdir -p $(BUILD)/$*/final
+	cp $(call results_of,$*)/6_final.def $(BUILD)/$*/final/$*.def
+	cp $(call results_of,$*)/6_final.gds $(BUILD)/$*/final/$*.gds
+	cp $(call results_of,$*)/6_final.v $(BUILD)/$*/final/$*.v
+	cp $(call results_of,$*)/6_final.spef $(BUILD)/$*/final/$*.spef
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call report_final,$*,$(mode),$(corner))))
+	@grep -h '^corner' $(BUILD)/$*/final/timing_*.txt
+	LEFS="$(LEFS_$*)" IN_DEF=$(BUILD)/$*/final/$*.def OUT_PNG=$(BUILD)/$*/final/layout.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init flow/common/image.tcl > $(BUILD)/$*/final/image.log 2>&1
+	touch $@
+
 # TILE VIEWS
 # One session for each corner, from constraints without driving cells, so
 # that each view carries its own clock-to-output and no input is delayed
-# twice.
+# twice. The views come from the routed tile with its extracted wires.
 abstract-head_tile: $(BUILD)/head_tile/abstract.done ;
 
-$(BUILD)/head_tile/abstract.key: $(BUILD)/head_tile/synth/netlist.v FORCE
-	$(call write_key,$< $(SDC_head_tile) $(FLOORPLAN_INPUTS_head_tile) $(PLACE_INPUTS_head_tile) flow/common/abstract.tcl,$(PNR_DONT_USE) slow typical fast)
+$(BUILD)/head_tile/abstract.key: FORCE
+	$(call write_key,$(SDC_head_tile) flow/common/abstract.tcl,slow typical fast func)
 
-$(BUILD)/head_tile/abstract.done: $(BUILD)/head_tile/abstract.key $(BUILD)/head_tile/place.done
+$(BUILD)/head_tile/abstract.done: $(BUILD)/head_tile/abstract.key $(BUILD)/head_tile/final.done
 	@mkdir -p $(TILE_VIEWS)
-	grep -v set_driving_cell $(SDC_head_tile) > $(TILE_VIEWS)/views.sdc
-	IN_ODB=$(call results_of,head_tile)/3_place.odb IN_SDC=$(TILE_VIEWS)/views.sdc \
-	LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" CORNER=slow OUT_DIR=$(TILE_VIEWS) WIRE_RC=$(PLATFORM_DIR)/setRC.tcl \
-	$(PNR_COMMAND) flow/common/abstract.tcl > $(TILE_VIEWS)/slow.log 2>&1
-	IN_ODB=$(call results_of,head_tile)/3_place.odb IN_SDC=$(TILE_VIEWS)/views.sdc \
-	LIBS="$(TYPICAL_LIBS) $(SRAM_LIBS)" CORNER=typical OUT_DIR=$(TILE_VIEWS) WIRE_RC=$(PLATFORM_DIR)/setRC.tcl \
-	$(PNR_COMMAND) flow/common/abstract.tcl > $(TILE_VIEWS)/typical.log 2>&1
-	IN_ODB=$(call results_of,head_tile)/3_place.odb IN_SDC=$(TILE_VIEWS)/views.sdc \
-	LIBS="$(FAST_LIBS) $(SRAM_LIBS)" CORNER=fast OUT_DIR=$(TILE_VIEWS) WIRE_RC=$(PLATFORM_DIR)/setRC.tcl \
-	$(PNR_COMMAND) flow/common/abstract.tcl > $(TILE_VIEWS)/fast.log 2>&1
+	$(foreach corner,slow typical fast,$(call write_views,head_tile,$(corner)))
 	touch $@
 
 # PICTURES AND CHECKS
@@ -215,4 +299,6 @@ clean-%:
 ci:
 	scripts/ci.sh
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
+include scripts/checks.mk
+include tools/four_state.mk

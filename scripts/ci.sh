@@ -28,7 +28,7 @@ step function-head_tile signoff run signoff/head_tile.toml --only lock,design,be
 
 # FLOW THROUGH PLACEMENT
 step place-head_tile make place-head_tile
-step equivalence-head_tile make eqcheck-head_tile
+step equivalence-head_tile make equivalence-head_tile
 step place-kriens_attn make place-kriens_attn
 
 # CONSTRAINTS AND TAPS

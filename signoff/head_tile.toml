@@ -3,7 +3,8 @@ design = "designs/head_tile.json"
 
 [files]
 synth = "build/head_tile/synth/netlist.v"
-def = "build/head_tile/place/head_tile.def"
+def = "build/head_tile/final/head_tile.def"
+gds = "build/head_tile/final/head_tile.gds"
 
 [[mode]]
 name = "func"
@@ -28,6 +29,11 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
+
+# Register arrays whose bits synthesis and the RTL reader name apart
+[[retimed]]
+registers = ["u_value.ring*", "u_score.pair_q*", "u_score.half_q*"]
+reason = "synthesis names each bit of these arrays of vectors by element and bit (ring[0][1][22]), where the RTL reader numbers the bits of an element's inner dimensions together (ring[0][46]), so the check finds no partner for them; the equivalence check of the synthesized netlist against the RTL proves them equal, and equiv proves the final netlist equal to the synthesized one"
 
 [[inserted]]
 hold = { scan_en = 0 }

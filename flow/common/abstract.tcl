@@ -2,12 +2,17 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(IN_ODB)
+read_spef $::env(IN_SPEF)
+
+# The view must not carry the input driver, which the top adds itself.
+set ::skip_driving_cells 1
+set ::clock_tree_built 1
 read_sdc $::env(IN_SDC)
-source $::env(WIRE_RC)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # TIMING VIEW
-# The clock is still ideal here, and the view must not add a source latency.
+# The arcs hold the tile's own tree. A source latency would be counted into
+# every arc, and the top brings its own.
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNER)
 write_timing_model -library_name head_tile_$corner -cell_name head_tile $::env(OUT_DIR)/head_tile_$corner.lib

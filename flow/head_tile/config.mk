@@ -24,6 +24,7 @@ export ADDITIONAL_LEFS += $(SRAM_LEFS)
 export ADDITIONAL_LIBS += $(SRAM_LIBS)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/wire_rc.tcl
 
 # FLOORPLAN
 # The core holds cells and macros at 53% and keeps the 100 x 196 shape.
@@ -49,8 +50,32 @@ export MIN_ROUTING_LAYER    = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER    = M6
 
+# SCAN CHAINS
+# The chains are stitched by location once the pins and the first global
+# placement stand, before the ports get their buffers. The hook after pin
+# placement runs after its database is written, so the stitch comes at the
+# start of the second global placement.
+export PRE_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/../common/scan_stitch.tcl
+
 # PLACEMENT
 export PLACE_DENSITY         = 0.64
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS   = 1
+
+# CLOCK TREE
+# SLVT buffers make the tree about a third faster than the RVT cells that the
+# tree builder picks by itself. It hangs each SRAM on a leaf of the register
+# tree by itself, balanced to the flops. Timing is repaired once the
+# constraints are read again with the tree in place.
+export CTS_ARGS               = -max_skew 20 -buf_list "$(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)"
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/../common/cts_repair.tcl
+
+# Hold inside the tile reads 4 to 6 ps better than in flat timing of the top.
+export HOLD_SLACK_MARGIN      = 6
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/report_timing.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../common/route_repair.tcl
+export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)

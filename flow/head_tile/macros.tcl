@@ -15,12 +15,15 @@ proc macros_of { block master_name } {
   return [lsort -dictionary $names]
 }
 
+# The lowest pin of a macro lies 48 nm above its edge, closer to the wide
+# obstruction of an abutting macro than the 72 nm that M4 asks there. Two M4
+# pitches between the stacked macros let the router reach that pin.
 proc place_column { block names x orientation bottom } {
   set y $bottom
   foreach name $names {
     set master [[$block findInst $name] getMaster]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    set y [expr { $y + [ord::dbu_to_microns [$master getHeight]] }]
+    set y [expr { $y + [ord::dbu_to_microns [$master getHeight]] + 0.096 }]
   }
 }
 
