@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in
 it and worked concrete cases through it. A second reading of the plan
 added cases 10 to 14. Each row gives the failing case, its severity, the
 fix that the specification carries, and the test or run that covers it.
-"Bench" names a run of the top-level testbench; the state column says
-whether that run exists and passes on the current RTL (see the README).
+"Bench" names a run of the top-level testbench. Every bench run named here
+exists and passes on the RTL. The flat clock script (case 9) has run only
+on the routed tile, and the top's drop analysis (case 14) has not run yet,
+because the top is not routed.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +114,9 @@ whether that run exists and passes on the current RTL (see the README).
      - high
      - Score writes take the first and reads the second phase of each key
        step, slots start on one phase, and a slot lasts at least 12 cycles.
-     - Bench ``qgaps`` (gaps of 1, 2 and 3 cycles) and ``backpressure``
+     - Bench ``qgaps`` (gaps of 1, 2 and 3 cycles) and ``backpressure``,
+       with the tile's assertion that the score macro never sees a read
+       and a write in one cycle
    * - 13
      - A core reset cuts the status handshake short after the APB side has
        seen the request. The core looks idle again and reloads the holding
@@ -121,8 +125,12 @@ whether that run exists and passes on the current RTL (see the README).
      - After a reset, the side that owns a crossing's holding flops loads
        them again only after a full round trip (``st_flush`` for status, a
        discarded first copy for configuration, and the APB side's rule
-       after ``presetn``).
-     - Bench ``status_reset`` (resets at many handshake phases)
+       after ``presetn``). A two-clock simulation showed the two sides
+       slipping one handshake apart for resets shorter than about 22
+       ``clk`` cycles, so each reset port must stay low for four ``pclk``
+       periods.
+     - Bench ``status_reset`` (resets at many handshake phases) and the
+       crossing's own two-clock simulation
    * - 14
      - The top's drop analysis sees each tile only as a hard block, so 96 mW
        of tile SRAM power could be missing from the top grid's load.

@@ -521,7 +521,9 @@ Floorplan
 Top
 ~~~
 
-The top is a 1.4:1 rectangle, first sized at 440 x 314 um. The four tiles
+The top is a 1.4:1 rectangle, first sized at 440 x 314 um and now
+426.668 x 304.763 um, set by four tiles, three 10 um channels and 5 um end
+strips across. The four tiles
 stand in a row along the south edge, tile 0 at the west, with 10 um plain
 channels between them. The hub runs along the whole north side, about 110
 um deep, and every tile's pin edge faces it.
@@ -540,8 +542,11 @@ um deep, and every tile's pin edge faces it.
 Tile
 ~~~~
 
-About 100 x 196 um, one outline for all four copies, set by 53% starting
-utilization of cells and macros over the core. The key macros stand stacked
+One outline for all four copies, set by 53% starting utilization of cells
+and macros over the core. With the synthesized tile (9,278 um2 of cells and
+macros) that gives a core of 94.50 x 185.22 um and a die of 96.667 x
+187.394 um (18,115 um2), with 1.08 um margins, against the first estimate
+of about 100 x 196 um, which assumed 27,000 cells. The key macros stand stacked
 on the west edge, mirrored so that their pins face east. The value macros
 stand stacked on the east edge, pins facing west. The score macros sit
 between them at the south end. The datapath fills the middle column. All

@@ -103,9 +103,21 @@ tiles.
      - --
      - --
      - --
+   * - T1
+     - head_tile
+     - 562115e (tile RTL of 37bf871)
+     - GDS and whole sign-off
+     - +28.6 (SS)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 23,295 placed, 3,647 um2
 
 Records of the runs that decided something:
 
 * First placement of both levels: P1 and P2, and the choice of 16 lanes.
 * Top placement: P3 to P8, the top's long paths, what fixed them, and the
   region trials that did not help.
+* Tile sign-off, first whole run: T1, with the sign-off report's failing
+  items and the figures of each stage.

@@ -1,0 +1,100 @@
+Tile sign-off, first whole run
+==============================
+
+Run T1 took the tile (RTL unchanged since commit 37bf871, flow of commit
+562115e) through clock tree, routing, fill and GDS, and ran the whole
+sign-off command on it at 8 cores in 20.7 minutes. Every timing, layout
+and deck check passes; three checks fail.
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 22 items passed
+         fail synth/test=workload: fails from ones: %Error: npu_ingress.sv:160: Assertion failed in kriens_attn_tb.dut.u_ingress.a_forward
+   FAIL  mutants      1 of 2 items passed
+         fail all: 80 % (at least 85), 24 of 30 caught
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for head_tile: run once with --record, and commit it
+   SIGNOFF FAIL head_tile (not signed off): 25 passed; failed: mutants, gatesim, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Setup slack, func, SS / TT / FF
+     - +28.6 / +251.1 / +296.7 ps
+     - 0
+   * - Hold slack, func, SS / TT / FF
+     - +25.2 / +14.7 / +9.2 ps
+     - 0
+   * - Clock arrival (mean), skew, slew
+     - 186.5 ps, 10.5 ps, 27.1 ps
+     - 240 ps budget, 25 ps budget, 60 ps
+   * - Router violations, DRC violations
+     - 0, 0
+     - 0
+   * - Static IR drop
+     - 0.80% (5.6 mV)
+     - 1.0%
+   * - Power on the workload
+     - 55.1 mW, of which macros 43.1 mW
+     - --
+   * - Coverage, lines and branches
+     - 100%, 99.4%
+     - 90%
+   * - Mutants caught, all and control
+     - 80%, 80%
+     - 85%, 70%
+   * - Die, core
+     - 96.667 x 187.394 um, 94.50 x 185.22 um
+     - --
+   * - Cells (synthesized, placed logic)
+     - 19,668, 23,295
+     - 54,000 ceiling
+
+Stages of T1 at the slow and fast corners (setup / hold, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS
+     - FF
+     - Notes
+   * - Placement, ideal clock
+     - -5.6 / --
+     - --
+     - 23,443 cells
+   * - Clock tree and repair
+     - +25.5 / +16.5
+     - +206.0 / +6.1
+     - 256 clock buffers, 1,057 hold buffers
+   * - Global route
+     - +13.0 / +15.8
+     - +218.2 / +7.7
+     - overflow 0 in the final congestion report, hottest spot 103%
+   * - Detailed route and repair on extracted wires
+     - +21.8 / +25.5
+     - +222.7 / +9.3
+     - 0 DRC, 202 hold buffers
+
+Causes and what follows:
+
+* gatesim: from the all-ones start the top's RTL, simulated around the
+  tile netlist, checks its internal assertions before the reset has acted.
+  The bench is to switch the design's assertions off until both resets
+  have acted.
+* mutants: six of 30 survived. Each needs a test that shows it at the
+  ports: the ranker's exp and reciprocal bits, ``ctl_first``, a clock gate,
+  the live-mask walkers, the score ping-pong select and the eighth bit of
+  the query count.
+* record: a run with ``--record`` on a passing tile writes the first row.
+* The tile's tree without the SRAM clock pins, hung on the nearest leaf
+  afterwards as the closing notes suggest, left the SRAMs 22 ps late with a
+  25 ps spread; the stock tree with SLVT buffers balanced them within 9 ps,
+  so that is what the flow builds.
+* Rules: the register check (rtl) first failed on 789 registers of three
+  split arrays whose names differ between synthesis and the sign-off
+  reader; the equivalence proof of the same netlist passes, and the three
+  arrays are listed as retimed.
