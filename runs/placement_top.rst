@@ -83,3 +83,28 @@ effects rather than logic depth. They are left open for the clock-tree and
 repair stages, where the buffering of single long wires is done, and for a
 floorplan that gives the forward rows a fixed place next to the store
 without closing the rest of the hub.
+
+A first clock tree
+------------------
+
+Run C1 took the P6 placement through the tree builder's own tree (SLVT
+buffers, ``-max_skew 20``) and timing repair with the constraints read
+again, as the tile's flow does. It is a trial, not part of the flow:
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 199.6 - 400.4 ps, skew 200.8 ps, largest slew at a register 37.4 ps
+   network latency u_tile3/clk                                 133.5
+   network latency g_hub[2].forward_row[96]$_DFF_P_/CLK        425.2
+   corner slow setup_slack -308.3 setup_tns -183830.2 hold_slack 13.2
+   [INFO LPN-0116] The worst path runs from scan_en to u_sync_apb_reset.stage2$_DFF_P_/SE
+
+Two causes follow. The tree builder balanced the tile clock pins against
+the top's registers without the tiles' own insertion (about 186 ps), so
+the top's registers came 240 to 290 ps after the tiles' pins instead of
+level with the tiles' sinks; the planned trunk from the NE corner has to
+place the tile pins that much earlier. And the flow's merged mode, which
+leaves ``scan_en`` free so that hold repair sees the shift paths, also
+times the ``scan_en`` tree at the functional period, where it cannot meet;
+that mode needs the shift paths' setup taken at the shift period before
+repair can work on the rest.

@@ -103,6 +103,16 @@ tiles.
      - --
      - --
      - --
+   * - C1
+     - kriens_attn
+     - 9ca3a8a with a trial tree setting
+     - clock tree and repair (trial)
+     - -308.3
+     - -183,830
+     - +13.2 (SS), +5.2 (FF)
+     - --
+     - --
+     - 89,989 um2 design area
    * - T1
      - head_tile
      - 562115e (tile RTL of 37bf871)
@@ -118,6 +128,6 @@ Records of the runs that decided something:
 
 * First placement of both levels: P1 and P2, and the choice of 16 lanes.
 * Top placement: P3 to P8, the top's long paths, what fixed them, and the
-  region trials that did not help.
+  region trials that did not help; C1, a first clock tree of the top.
 * Tile sign-off, first whole run: T1, with the sign-off report's failing
   items and the figures of each stage.
