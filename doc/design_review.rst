@@ -64,8 +64,8 @@ because the top is not routed.
      - high
      - The handshake outputs and the ingress accept term are also gated by
        the raw reset port, on a path with its own timing bound.
-     - Bench ``reset_core`` and ``reset_apb`` (assertions on every
-       handshake while a reset is low, and an access right after it)
+     - Bench ``reset_core`` and ``reset_apb`` (checks on every handshake
+       while a reset is low, and an access right after it)
    * - 7
      - A core reset clears the status holding flops while the APB side is
        loading them, giving a mix of old bits and zeros.

@@ -153,6 +153,7 @@ module kriens_attn_tb;
     int   layer;                      // layer number over the whole run
     int   index;                      // beat number inside the layer
     int   gap;                        // idle cycles before the beat
+    int   after_out;                  // egress beats of its layer that go out before it
     bit   first;
   } in_beat_t;
 
@@ -185,6 +186,8 @@ module kriens_attn_tb;
   longint layer_last_cycle [int];
   int layer_live [int];
   int layer_highest_kept [int];
+  mask_t layer_next_mask [int];
+  int layer_out_count [int];          // egress beats transferred per layer
   int frames_queued = 0;              // frames since the last core reset
   int layers_queued = 0;
 
@@ -194,12 +197,17 @@ module kriens_attn_tb;
   snapshot_t expected_idle = '0;      // the snapshot after the last queued frame
   bit cfg_error_allowed = 1'b0;       // a failed copy may be on show, with any layer and mask
   bit qlat_zero_expected = 1'b1;      // QLAT is still at its reset value
+  int qlat_first_checks = 0;          // QLAT checked against first-layer snapshots
+  int qlat_later_checks = 0;          // and against later layers and frame ends
 
   int data_spread = 20;               // aimed spread of the scores
   int data_dup_percent = 10;          // search keys that copy an earlier key, for ties in p
   int data_extreme_percent = 0;       // rows at the ends of the INT8 range
-  int data_steer_keys = 0;            // search keys that the center query favours
+  mask_t data_steer_set = '0;         // search keys that the center query favours
   int data_steer_layer = -1;
+  int data_steer_divisor = 4;         // spread of the steered rows as a fraction of their range
+  int q_hold_layer = -1;              // layer of its frame whose Q rows of one token wait for egress
+  int q_hold_position = 0;            // live position of that token
 
   // REPORTING
 
@@ -256,6 +264,29 @@ module kriens_attn_tb;
         if (allowed[i].live[32*word +: 32] == value)
           return 1'b1;
       return cfg_error_allowed && (word < 6 || value[31:16] == 16'h0000);
+    endfunction
+
+    // QLAT is cleared at frame start, and every tile reads each live query of a layer. A snapshot loads when the
+    // crossing is free, so a first-layer snapshot shows a cleared QLAT only if it cannot load after the first Q
+    // read; the caller says so with first_clear.
+    static function void check_qlat(logic [31:0] status, logic [31:0] qlat, bit first_clear);
+      bit busy = status[0];
+      int layer = int'(status[7:4]);
+      int frames = int'(status[15:8]);
+
+      if (status[1] || (!busy && frames == 0) || (busy && layer == 0 && !first_clear))
+        return;
+      if (busy && layer == 0) begin
+        qlat_first_checks++;
+        if (qlat !== 32'h0000_0000)
+          report_error($sformatf("QLAT read %h with STATUS %h, expected 0 at the first layer of a frame", qlat,
+                                 status));
+      end else begin
+        qlat_later_checks++;
+        for (int h = 0; h < HEADS; h++)
+          if (qlat[4*h +: 4] == 4'd0)
+            report_error($sformatf("QLAT read %h with STATUS %h shows no Q read for tile %0d", qlat, status, h));
+      end
     endfunction
 
     static function config_t shadow_config();
@@ -388,7 +419,7 @@ module kriens_attn_tb;
 
     static function row_t steered_row(int range, bit favour);
       row_t value;
-      int spread = (range >= 4) ? range / 4 : 1;
+      int spread = (range >= data_steer_divisor) ? range / data_steer_divisor : 1;
       for (int d = 0; d < DIMS; d++)
         value[8*d +: 8] = favour ? 8'(range - data_rand.range(0, spread)) : 8'(-range + data_rand.range(0, spread));
       return value;
@@ -424,12 +455,12 @@ module kriens_attn_tb;
         // Rows of the live tokens
         foreach (live[i]) begin
           int t = live[i];
-          bit steer = (data_steer_keys > 0) && (l == data_steer_layer);
+          bit steer = (data_steer_set != '0) && (l == data_steer_layer);
           bit copy = (t >= SEARCH_BASE) && (i > 0) && (data_rand.below(100) < data_dup_percent);
           int source = copy ? live[data_rand.below(i)] : t;
           for (int h = 0; h < HEADS; h++) begin
             if (steer && t >= SEARCH_BASE)
-              model.k_row[t][h] = steered_row(range, (t - SEARCH_BASE) < data_steer_keys);
+              model.k_row[t][h] = steered_row(range, data_steer_set[t]);
             else if (copy)
               model.k_row[t][h] = model.k_row[source][h];
             else
@@ -463,9 +494,11 @@ module kriens_attn_tb;
         end
         foreach (live[i]) begin
           for (int h = 0; h < HEADS; h++) begin
+            bit hold = (l == q_hold_layer) && (i == q_hold_position) && (h == 0) && !model.rank;
             in_beat.data = model.q_row[live[i]][h];
             in_beat.index = index++;
             in_beat.first = 1'b0;
+            in_beat.after_out = hold ? HEADS * (q_hold_position - 2) : 0;
             in_queue.push_back(in_beat);
           end
         end
@@ -494,6 +527,8 @@ module kriens_attn_tb;
 
         layer_live[seq] = live.size();
         layer_highest_kept[seq] = highest;
+        layer_next_mask[seq] = model.next_mask;
+        layer_out_count[seq] = 0;
         allowed.push_back(register_map::make_snapshot(1'b1, 1'b0, l, frames_queued, mask));
         for (int t = 0; t < TOKENS; t++)
           if (model.exp_center[0][t] > 0)
@@ -676,11 +711,38 @@ module kriens_attn_tb;
         report_error($sformatf("LIVE%0d read %h with STATUS %h, expected %h", i, value, target.status,
                                target.live[32*i +: 32]));
     end
+    apb_read(ADDR_QLAT, value);
+    register_map::check_qlat(target.status, value, 1'b0);
     apb_read(ADDR_STATUS, value);
     if (value !== target.status)
       report_error($sformatf("STATUS changed to %h while the core was idle, expected %h", value, target.status));
     allowed.delete();
     allowed.push_back(target);
+  endtask
+
+  // QLAT of each snapshot that stays on show for a STATUS read before and after it. The first layer's K/V
+  // phase outlasts two status transfers from 32 live tokens on, so its snapshot loads before any Q read.
+  task automatic watch_frame(int first_seq);
+    logic [31:0] status_first;
+    logic [31:0] qlat;
+    logic [31:0] status_second;
+    int first_checks = qlat_first_checks;
+    int later_checks = qlat_later_checks;
+    bit first_clear = layer_live[first_seq] >= 32;
+
+    while (in_queue.size() > 0 || out_expected.size() > 0) begin
+      apb_read(ADDR_STATUS, status_first);
+      apb_read(ADDR_QLAT, qlat);
+      apb_read(ADDR_STATUS, status_second);
+      if (status_second == status_first)
+        register_map::check_qlat(status_first, qlat, first_clear);
+      check_stall("reading the status during the frame");
+    end
+    note($sformatf("QLAT checked against %0d first-layer and %0d later snapshots", qlat_first_checks - first_checks,
+                   qlat_later_checks - later_checks));
+    if ((first_clear && qlat_first_checks == first_checks) || qlat_later_checks == later_checks)
+      report_error($sformatf("bench: QLAT was checked %0d times in a first layer and %0d times later in the frame",
+                             qlat_first_checks - first_checks, qlat_later_checks - later_checks));
   endtask
 
   task automatic wait_cfg_error();
@@ -740,6 +802,9 @@ module kriens_attn_tb;
           in_idle--;
           npu_in_valid <= 1'b0;
           npu_in_data <= link_rand.row(-128, 127);
+        end else if (layer_out_count[in_queue[0].layer] < in_queue[0].after_out) begin
+          npu_in_valid <= 1'b0;
+          npu_in_data <= link_rand.row(-128, 127);
         end else begin
           npu_in_valid <= 1'b1;
           npu_in_data <= in_queue[0].data;
@@ -780,6 +845,7 @@ module kriens_attn_tb;
         out_taken = out_expected.pop_front();
         if (npu_out_token !== out_taken.token || npu_out_head !== out_taken.head || npu_out_data !== out_taken.data)
           report_error(mismatch_text(out_taken));
+        layer_out_count[out_taken.layer]++;
         if (out_taken.last)
           layer_last_cycle[out_taken.layer] = cycle;
       end
@@ -798,7 +864,9 @@ module kriens_attn_tb;
     end
   end
 
-  // LINK AND RESET ASSERTIONS
+  // LINK AND RESET CHECKS
+  // These are plain checks rather than assertions, because the simulator applies $assertoff to the whole
+  // model and not to dut alone.
 
   logic out_held = 1'b0;
   logic [265:0] out_held_beat = '0;
@@ -807,8 +875,8 @@ module kriens_attn_tb;
   // A beat that rst_n withdraws is exempt, also while the synchronized reset may still be on.
   always @(posedge clk) begin
     if (rst_n && out_held && cycles_since_reset >= 4)
-      assert (npu_out_valid && {npu_out_data, npu_out_token, npu_out_head} == out_held_beat)
-        else $error("%s egress beat changed or withdrawn before it was accepted", now_text());
+      if (!(npu_out_valid && {npu_out_data, npu_out_token, npu_out_head} == out_held_beat))
+        report_error("egress beat changed or withdrawn before it was accepted");
     cycles_since_reset <= rst_n ? cycles_since_reset + 1 : 0;
     out_held <= rst_n && npu_out_valid && !npu_out_ready;
     out_held_beat <= {npu_out_data, npu_out_token, npu_out_head};
@@ -816,19 +884,18 @@ module kriens_attn_tb;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      assert (!(npu_in_valid && npu_in_ready))
-        else $error("%s ingress handshake while rst_n is low", now_text());
-      assert (!npu_in_ready)
-        else $error("%s npu_in_ready high while rst_n is low", now_text());
-      assert (!npu_out_valid)
-        else $error("%s npu_out_valid high while rst_n is low", now_text());
+      if (npu_in_valid && npu_in_ready)
+        report_error("ingress handshake while rst_n is low");
+      if (npu_in_ready !== 1'b0)
+        report_error("npu_in_ready high while rst_n is low");
+      if (npu_out_valid !== 1'b0)
+        report_error("npu_out_valid high while rst_n is low");
     end
   end
 
   always @(posedge pclk) begin
-    if (!presetn)
-      assert (!apb_pready)
-        else $error("%s apb_pready high while presetn is low", now_text());
+    if (!presetn && apb_pready !== 1'b0)
+      report_error("apb_pready high while presetn is low");
   end
 
   // WAITING
@@ -921,11 +988,28 @@ module kriens_attn_tb;
     config_t cfg = frame_builder::make_config(64, 144, 4, 'b0110, data_rand.range(0, 63), 4, 24);
     longint worst = 0;
     int first_seq = layers_queued;
+    mask_t kept = '0;
 
     cfg = frame_builder::with_ratio(cfg, 1, 255);
     cfg = frame_builder::with_ratio(cfg, 2, 128);
+
+    // The ranking at ratio 128 keeps 72 chosen search tokens, so that the last layer's mask has a full word, an
+    // empty word, and tokens one, two, three, five, seven and nine apart inside a word.
+    kept[SEARCH_BASE +: 144] = {16'hFFFF, 16'h7777, 16'hF00F, 16'h0181, 16'h5555, 16'h9205, 16'h8421, 16'h0000,
+                                16'hFFFF};
+    data_steer_set = kept;
+    data_steer_layer = 2;
+    data_steer_divisor = 8;
+
+    // The last layer has 136 live tokens. Q rows of the 129th wait until egress has sent the 126th, so they are
+    // still unwritten a slot before the tiles need them.
+    q_hold_layer = 3;
+    q_hold_position = 128;
+
     program_config(cfg);
     frame_builder::queue_frame(cfg);
+    if (layer_next_mask[first_seq + 2] != (kept | mask_t'({SEARCH_BASE{1'b1}})))
+      report_error("bench: the ranking layer did not keep the chosen search tokens");
     wait_idle();
 
     for (int seq = first_seq; seq < layers_queued; seq++) begin
@@ -983,6 +1067,7 @@ module kriens_attn_tb;
     config_t cfg = frame_builder::make_config(10, 30, 2, 'b10, 7, 2, 9);
     int live = 40;
     int q_start = 8 * live;
+    int first_seq = layers_queued;
 
     cfg = frame_builder::with_ratio(cfg, 1, 150);
     program_config(cfg);
@@ -1008,6 +1093,7 @@ module kriens_attn_tb;
           in_queue[i].gap = 99;
       end
     end
+    watch_frame(first_seq);
     wait_idle();
 
     // Short random gaps throughout
@@ -1168,6 +1254,7 @@ module kriens_attn_tb;
     config_t longest_cfg = frame_builder::make_config(2, 3, 12, 0, 1, 3, 16);
     config_t legal_cfg = frame_builder::make_config(2, 3, 1, 0, 1, 2, 16);
     config_t illegal [6];
+    int first_seq;
 
     first_cfg = frame_builder::with_ratio(first_cfg, 0, 100);
     second_cfg = frame_builder::with_ratio(second_cfg, 1, 200);
@@ -1190,7 +1277,9 @@ module kriens_attn_tb;
 
     // Twelve layers, the most a legal set has
     program_config(longest_cfg);
+    first_seq = layers_queued;
     frame_builder::queue_frame(longest_cfg, 1'b1);
+    watch_frame(first_seq);
     wait_idle();
 
     // Illegal sets
@@ -1233,6 +1322,7 @@ module kriens_attn_tb;
 
   task automatic test_backpressure();
     config_t cfg = frame_builder::make_config(12, 36, 3, 'b010, 11, 9, 200);
+    int first_seq = layers_queued;
     cfg = frame_builder::with_ratio(cfg, 1, 100);
     in_gap_percent = 30;
     in_gap_max = 6;
@@ -1242,6 +1332,7 @@ module kriens_attn_tb;
     data_spread = 8;
     program_config(cfg);
     frame_builder::queue_frame(cfg);
+    watch_frame(first_seq);
     wait_idle();
   endtask
 
@@ -1251,7 +1342,7 @@ module kriens_attn_tb;
 
     cfg = frame_builder::with_ratio(cfg, 0, 64);
     cfg = frame_builder::with_ratio(cfg, 2, 0);
-    data_steer_keys = 25;
+    data_steer_set[SEARCH_BASE +: 25] = '1;
     data_steer_layer = 0;
     data_dup_percent = 0;
     program_config(cfg);
@@ -1331,6 +1422,9 @@ module kriens_attn_tb;
   real watchdog_us = 100.0;
 
   initial begin
+    // The design's assertions stay off until both synchronized resets have acted, because a start from random
+    // or all-ones state trips them at the first edges.
+    $assertoff(0, dut);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1375,6 +1469,7 @@ module kriens_attn_tb;
     presetn = 1'b1;
     repeat (17)
       @(negedge clk);
+    $asserton(0, dut);
     random_fraction_delay();
     rst_n = 1'b1;
     repeat (4)
