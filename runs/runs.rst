@@ -123,6 +123,16 @@ tiles.
      - 0
      - 0
      - 23,295 placed, 3,647 um2
+   * - T2
+     - head_tile
+     - 486ee10
+     - GDS and whole sign-off, recorded
+     - +28.6 (SS)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 23,295 placed, 3,647 um2
 
 Records of the runs that decided something:
 
@@ -130,4 +140,4 @@ Records of the runs that decided something:
 * Top placement: P3 to P8, the top's long paths, what fixed them, and the
   region trials that did not help; C1, a first clock tree of the top.
 * Tile sign-off, first whole run: T1, with the sign-off report's failing
-  items and the figures of each stage.
+  items and the figures of each stage, and runs T2 and T3.

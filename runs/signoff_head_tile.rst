@@ -98,3 +98,22 @@ Causes and what follows:
   split arrays whose names differ between synthesis and the sign-off
   reader; the equivalence proof of the same netlist passes, and the three
   arrays are listed as retimed.
+
+Second and third whole runs
+---------------------------
+
+Run T2, at commit 486ee10 with the bench that catches the survivors and
+keeps the design's assertions off until reset, ran with ``--record`` and
+wrote the first rows of ``runs/signoff.csv``. Every check passed; the only
+failures were the two pending rows that no longer had anything under them:
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 23 items passed, 928 s
+         fail pending/*: nothing fails under the pending row head_tile:gatesim: remove the row
+   PASS  mutants      2 of 2 items passed, 1236 s
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row head_tile:record: remove the row
+   SIGNOFF FAIL head_tile (not signed off): 26 passed; failed: gatesim, record
+
+Run T3 is the same run with those rows removed.
