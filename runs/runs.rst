@@ -133,6 +133,16 @@ tiles.
      - 0
      - 0
      - 23,295 placed, 3,647 um2
+   * - T3
+     - head_tile
+     - c51325f
+     - GDS and whole sign-off: SIGNOFF PASS
+     - +28.6 (SS)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 23,295 placed, 3,647 um2
 
 Records of the runs that decided something:
 

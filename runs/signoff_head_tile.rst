@@ -116,4 +116,12 @@ failures were the two pending rows that no longer had anything under them:
          fail pending/*: nothing fails under the pending row head_tile:record: remove the row
    SIGNOFF FAIL head_tile (not signed off): 26 passed; failed: gatesim, record
 
-Run T3 is the same run with those rows removed.
+Run T3 is the same run with those rows removed, at commit c51325f:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 1014 s
+   PASS  ir           2 of 2 items passed, 1153 s
+   PASS  mutants      2 of 2 items passed, 1240 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS head_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
