@@ -16,8 +16,8 @@ copies of one hardened tile, ``head_tile`` (instances ``u_tile0`` to
 The top holds the query store and its crossbar, the NPU links, the token
 ranker, the layer controller and the APB registers.
 
-The ports, registers and link protocols are given in the interface note
-(``doc/interface.rst``). This document defines the function, the
+The ports, registers and link protocols are given in the interface note.
+This document defines the function, the
 micro-architecture, the budgets, the floorplan and the clocking.
 
 Function
