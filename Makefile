@@ -72,7 +72,7 @@ PLACE_INPUTS_kriens_attn := flow/kriens_attn/pins.tcl flow/common/scan_stitch.tc
 
 CTS_INPUTS_head_tile   := flow/common/cts_repair.tcl flow/common/report_timing.tcl
 GRT_INPUTS_head_tile   := flow/common/report_timing.tcl
-ROUTE_INPUTS_head_tile := flow/common/route_repair.tcl flow/common/report_timing.tcl
+ROUTE_INPUTS_head_tile := tools/route_repair.tcl flow/common/report_timing.tcl
 FINAL_INPUTS_head_tile := flow/common/report_final.tcl flow/common/image.tcl
 
 LEFS_head_tile   := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)

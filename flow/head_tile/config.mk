@@ -77,5 +77,5 @@ export HOLD_SLACK_MARGIN      = 6
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/report_timing.tcl
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../common/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/route_repair.tcl
 export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)

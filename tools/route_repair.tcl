@@ -10,4 +10,4 @@ set_propagated_clock [all_clocks]
 repair_routed_timing \
   -hold_margin $::env(ROUTE_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
-source [file join [file dirname [info script]] report_timing.tcl]
+source [file join [file dirname [info script]] .. flow common report_timing.tcl]
