@@ -73,7 +73,14 @@ PLACE_INPUTS_kriens_attn := flow/kriens_attn/pins.tcl flow/common/scan_stitch.tc
 CTS_INPUTS_head_tile   := flow/common/cts_repair.tcl flow/common/report_timing.tcl
 GRT_INPUTS_head_tile   := flow/common/report_timing.tcl
 ROUTE_INPUTS_head_tile := tools/route_repair.tcl flow/common/report_timing.tcl
-FINAL_INPUTS_head_tile := flow/common/report_final.tcl flow/common/image.tcl
+FINAL_INPUTS_head_tile := flow/common/report_final.tcl flow/common/image.tcl scripts/gds_stamp.py
+
+CTS_INPUTS_kriens_attn   := flow/kriens_attn/clock_trunk.tcl flow/kriens_attn/clock_balance.tcl \
+                            flow/common/cts_repair.tcl flow/common/report_timing.tcl
+GRT_INPUTS_kriens_attn   := flow/common/report_timing.tcl
+ROUTE_INPUTS_kriens_attn := tools/route_repair.tcl flow/common/report_timing.tcl
+FINAL_INPUTS_kriens_attn := flow/common/report_final.tcl flow/common/image.tcl scripts/gds_stamp.py \
+                            $(BUILD)/head_tile/final/head_tile.gds
 
 LEFS_head_tile   := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 LEFS_kriens_attn := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF)
@@ -180,6 +187,9 @@ $(BUILD)/%/place.done: $(BUILD)/%/place.key $(BUILD)/%/floorplan.done
 	@grep -E '^(wns|tns)' $(BUILD)/$*/place/timing.txt
 	touch $@
 
+# The top times each tile by the tile's view of the same corner
+tile_lib_of = $(if $(filter kriens_attn,$(1)),$(TILE_VIEWS)/head_tile_$(2).lib)
+
 # SIGN-OFF CORNERS
 # Reports and views load one corner in each session, as sign-off does. With
 # several loaded, the fast view would get the slow clock-to-output.
@@ -189,7 +199,7 @@ corner_tag_fast    := FF
 
 define report_final
 IN_ODB=$(call results_of,$(1))/6_final.odb IN_SPEF=$(BUILD)/$(1)/final/$(1).spef IN_SDC=$(SDC_$(1)) \
-LIBS="$(call corner_libs,$(corner_tag_$(3))) $(SRAM_LIBS)" CORNER=$(3) SIGNOFF_MODE=$(2) \
+LIBS="$(call corner_libs,$(corner_tag_$(3))) $(SRAM_LIBS) $(call tile_lib_of,$(1),$(3))" CORNER=$(3) SIGNOFF_MODE=$(2) \
 $(PNR_COMMAND) flow/common/report_final.tcl > $(BUILD)/$(1)/final/timing_$(2)_$(3).txt 2>&1 \
 || { tail -20 $(BUILD)/$(1)/final/timing_$(2)_$(3).txt; exit 1; }
 
@@ -245,7 +255,8 @@ $(BUILD)/%/route.done: $(BUILD)/%/route.key $(BUILD)/%/grt.done
 
 # FINISH
 # The final report, the database and DEF, the netlist, the extracted
-# parasitics and the GDS. Copies of these go to the level's final folder.
+# parasitics and the GDS. Copies of these go to the level's final folder,
+# the GDS with fixed dates so that a rebuild gives the same file.
 final-%: $(BUILD)/%/final.done ;
 gds-%: $(BUILD)/%/final.done ;
 
@@ -258,6 +269,7 @@ $(BUILD)/%/final.done: $(BUILD)/%/final.key $(BUILD)/%/route.done
 	@mkdir -p $(BUILD)/$*/final
 	cp $(call results_of,$*)/6_final.def $(BUILD)/$*/final/$*.def
 	cp $(call results_of,$*)/6_final.gds $(BUILD)/$*/final/$*.gds
+	python3 scripts/gds_stamp.py $(BUILD)/$*/final/$*.gds
 	cp $(call results_of,$*)/6_final.v $(BUILD)/$*/final/$*.v
 	cp $(call results_of,$*)/6_final.spef $(BUILD)/$*/final/$*.spef
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call report_final,$*,$(mode),$(corner))))

@@ -96,6 +96,10 @@ set_input_delay {*}$core_outside -max $core_scan_budget [get_ports [concat scan_
 set_input_delay {*}$core_outside -min 0 [get_ports [concat scan_en $core_scan_in]]
 set_output_delay {*}$core_outside -max $core_scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+if {$sdc_mode eq "merged"} {
+  # Merged mode is the flow's only. scan_en setup is judged in shift mode at the shift period and is off in func mode
+  set_false_path -setup -from [get_ports scan_en]
+}
 set_input_delay {*}$apb_outside -max $apb_scan_budget [get_ports {scan_in[16]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb_outside -max $apb_scan_budget [get_ports {scan_out[16]}]

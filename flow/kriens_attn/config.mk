@@ -26,6 +26,8 @@ export ADDITIONAL_LEFS += $(SRAM_LEFS) $(TILE_VIEWS)/head_tile.lef
 export ADDITIONAL_LIBS += $(SRAM_LIBS) $(TILE_VIEWS)/head_tile_slow.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/head_tile_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/head_tile_fast.lib
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/wire_rc.tcl
+export ADDITIONAL_GDS  = $(LEVEL_BUILD)/../head_tile/final/head_tile.gds
 
 # FLOORPLAN
 # The outline follows the tile: four tiles and three channels across, 1.4:1.
@@ -44,12 +46,13 @@ export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/../common/scan_swap.tcl
 
 # PINS AND ROUTING LAYERS
-# M8 and M9 carry only power.
+# M8 and M9 carry only power. Clock nets that reach no register or macro,
+# the trunk and the branches above the trees' leaves, stay on M6 and M7.
 export PRE_IO_PLACEMENT_TCL  = $(DESIGN_DIR)/pins.tcl
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
 
 # SCAN CHAINS
@@ -66,3 +69,34 @@ export PLACE_DENSITY          = 0.5
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
+
+# CLOCK TREE
+# The project's trunk from the clk port at the north-east corner to a central
+# tap, with balanced branches to the four tile clock pins and to a tap in
+# each quarter of the hub (clock_trunk.tcl). The tree builder then builds the
+# trees below the hub taps, below each clock gate and for pclk. The hub's
+# sinks are then brought level with the tiles' sinks by delay buffers
+# (clock_balance.tcl), the constraints are read again with the tree in place,
+# and timing is repaired. SLVT buffers make the tree about a third faster
+# than RVT ones.
+export PRE_CTS_TCL             = $(DESIGN_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_SL
+export CLOCK_TRUNK_STEP        = 100
+export CTS_TREE_ARGS           = -max_skew 20 -buf_list "$(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)"
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(DESIGN_DIR)/clock_balance.tcl
+export CLOCK_DELAY_BUFFER      = BUFx4_ASAP7_75t_R
+export CLOCK_BALANCE_TOLERANCE = 16
+
+# Mean clock arrival at the tile's sinks from its clock pin, slow corner,
+# from the tile's routed layout (run T3: 186.5 ps).
+export TILE_CLOCK_INSERTION    = 186.5
+
+# Hold inside a tile reads 4 to 6 ps worse in flat timing than in the tile's
+# own view, and the tile keeps that margin. The top keeps its own.
+export HOLD_SLACK_MARGIN       = 5
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/report_timing.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/route_repair.tcl
+export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
