@@ -23,8 +23,8 @@ step() {
 }
 
 # FUNCTION
-step function-kriens_attn signoff run signoff/kriens_attn.toml --only lock,design,bench,mutants -j 4 --out "$out/function-kriens_attn"
-step function-head_tile signoff run signoff/head_tile.toml --only lock,design,bench,mutants -j 4 --out "$out/function-head_tile"
+step function-kriens_attn signoff run signoff/kriens_attn.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function-kriens_attn"
+step function-head_tile signoff run signoff/head_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function-head_tile"
 
 # FLOW THROUGH PLACEMENT
 step place-head_tile make place-head_tile
