@@ -1,8 +1,8 @@
 # CLOCK TRUNK
-# The clk port stands at the north-east corner. A trunk of buffers runs west
-# along the hub's north strip, down the crossbar channel east of the middle
-# and on to the central tap, which stands in the strip between the tiles and
-# the query store, halfway between the two middle tile clock pins. From the
+# The clk port stands at the north-east corner. A trunk of buffers runs down
+# the hub's east end and west along the channel between the tiles and the
+# query store to the central tap, halfway between the two middle tile clock
+# pins. From the
 # tap, balanced H branches run along that strip: one to a buffer at each
 # tile clock pin, one to a tap in each quarter of the hub, and one to the
 # hub's clock gates. The tree builder then builds the trees below each hub
@@ -40,7 +40,6 @@ set row_height [trunk_um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set core [$block getCoreArea]
 set core_left [trunk_um [$core xMin]]
 set core_right [trunk_um [$core xMax]]
-set core_top [trunk_um [$core yMax]]
 
 set clock_bterm [$block findBTerm clk]
 if { $clock_bterm eq "NULL" } {
@@ -71,7 +70,6 @@ set tile_top [lindex [lindex $tile_pins 0] 2]
 set halo $::env(MACRO_HALO)
 set macro_boxes {}
 set store_bottom 1e9
-set store_top -1e9
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![string match BLOCK* [$master getType]] || [$master getName] eq "head_tile" } {
@@ -85,17 +83,16 @@ foreach inst [$block getInsts] {
   lappend macro_boxes [list [expr { $x0 - $halo }] [expr { $y0 - $halo }] [expr { $x1 + $halo }] [expr { $y1 + $halo }]]
   if { [$master getName] eq "fakeram_256x128" } {
     set store_bottom [expr { min($store_bottom, $y0) }]
-    set store_top [expr { max($store_top, $y1) }]
   }
 }
-if { $store_bottom > $store_top } {
+if { $store_bottom > 1e8 } {
   error "clock_trunk.tcl: no query-store macro"
 }
 
-# The branch strip lies between the tiles' halo and the store, the north
-# strip between the store and the core's top edge.
+# The branch strip lies between the tiles' halo and the store
 set strip_y [expr { ($tile_top + $halo + $store_bottom - $halo) / 2.0 }]
-set north_y [expr { ($store_top + $halo + $core_top) / 2.0 }]
+set middle [expr { ($core_left + $core_right) / 2.0 }]
+set east_x [expr { min($port_x, $core_right - 5.0) }]
 
 proc inside_macro { x y } {
   foreach box $::macro_boxes {
@@ -105,27 +102,6 @@ proc inside_macro { x y } {
     }
   }
   return 0
-}
-
-# The channel for the trunk's descent: the free column between macros that
-# lies nearest east of the middle.
-set middle [expr { ($core_left + $core_right) / 2.0 }]
-set channel_x ""
-for { set x $middle } { $x < $core_right } { set x [expr { $x + 0.5 }] } {
-  set free 1
-  for { set y [expr { $strip_y }] } { $y < $north_y } { set y [expr { $y + 1.0 }] } {
-    if { [inside_macro [expr { $x - 2.0 }] $y] || [inside_macro [expr { $x + 2.0 }] $y] } {
-      set free 0
-      break
-    }
-  }
-  if { $free } {
-    set channel_x $x
-    break
-  }
-}
-if { $channel_x eq "" } {
-  error "clock_trunk.tcl: no free column east of the middle for the trunk"
 }
 
 # INSTANCES AND NETS
@@ -177,10 +153,10 @@ proc drive { inst net loads } {
 }
 
 # TRUNK
-# Buffers at most CLOCK_TRUNK_STEP apart along port, north strip, channel,
-# branch strip and central tap.
-set path [list [list $port_x $north_y] [list $channel_x $north_y] [list $channel_x $strip_y] \
-  [list $middle $strip_y]]
+# Buffers at most CLOCK_TRUNK_STEP apart from the port down the east end and
+# along the branch strip to the central tap
+set core_top [trunk_um [$core yMax]]
+set path [list [list $east_x [expr { $core_top - $halo }]] [list $east_x $strip_y] [list $middle $strip_y]]
 set length 0.0
 for { set i 1 } { $i < [llength $path] } { incr i } {
   lassign [lindex $path [expr { $i - 1 }]] xa ya
@@ -357,8 +333,7 @@ foreach iterm [$clock_net getITerms] {
     error "clock_trunk.tcl: [[$iterm getInst] getName] is still on the port's net"
   }
 }
-puts [format "clock trunk: %d stages over %.1f um, channel at x %.1f, strip at y %.1f, north strip at y %.1f" \
-  $stages $length $channel_x $strip_y $north_y]
+puts [format "clock trunk: %d stages over %.1f um, strip at y %.1f" $stages $length $strip_y]
 
 # SUPPLY, RULES, PROTECTION
 global_connect

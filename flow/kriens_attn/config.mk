@@ -30,9 +30,13 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/wire_rc.tcl
 export ADDITIONAL_GDS  = $(LEVEL_BUILD)/../head_tile/final/head_tile.gds
 
 # FLOORPLAN
-# The outline follows the tile: four tiles and three channels across, 1.4:1.
+# The outline follows the tile: four tiles and three channels across. At
+# 1.4:1 the hub was 115 um deep and global routing overflowed by 28,000
+# horizontal tracks in the strips above and below the query store (run R1),
+# by 11,900 at 1.27:1 (run R2) and by 792 at 1.2:1 with the store along
+# the north edge (run R3), so the hub is about 66 um deeper.
 export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/outline.tcl
-export ASPECT_RATIO        = 1.4
+export ASPECT_RATIO        = 1.15
 export TILE_CHANNEL        = 10
 export SIDE_STRIP          = 5
 export CORE_MARGIN         = 1.08

@@ -59,13 +59,16 @@ foreach { left right } $edges {
 # QUERY STORE
 # Each bank's two macros form a mirrored pair whose pins face the crossbar
 # channel between them, and neighbouring pairs stand back to back. The store
-# sits in the middle of the hub, the ranking macro east of it facing west.
+# sits in the middle of the hub along its north edge, the ranking macro east
+# of it facing west. Over the macros only M6 runs east to west, so the hub's
+# east-west traffic takes the channel between the store and the tiles, which
+# is the wider for it.
 lassign [size_of $block [lindex $store_macros 0]] bank_width bank_height
 set pair_width [expr { 2 * $bank_width + $::env(CROSSBAR_CHANNEL) }]
 lassign [size_of $block [lindex $rank_macros 0]] rank_width rank_height
 set store_width [expr { 4 * $pair_width }]
 set store_left [expr { ($core_left + $core_right - $store_width - $::env(CROSSBAR_CHANNEL) - $rank_width) / 2.0 }]
-set store_bottom [expr { $hub_bottom + ($core_top - $hub_bottom - $bank_height) / 2.0 }]
+set store_bottom [expr { $core_top - $::env(MACRO_HALO) - $bank_height }]
 
 set x $store_left
 foreach { west east } $store_macros {
@@ -74,7 +77,7 @@ foreach { west east } $store_macros {
   set x [expr { $x + $pair_width }]
 }
 
-set rank_bottom [expr { $hub_bottom + ($core_top - $hub_bottom - $rank_height) / 2.0 }]
+set rank_bottom [expr { $core_top - $::env(MACRO_HALO) - $rank_height }]
 place_macro -macro_name [lindex $rank_macros 0] \
   -location [list [expr { $x + $::env(CROSSBAR_CHANNEL) }] $rank_bottom] -orientation R0
 
