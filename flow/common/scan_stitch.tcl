@@ -288,6 +288,20 @@ foreach { clock count } $clock_plan {
 # to the last flop, through the port's buffer where there is one already or
 # else through a new one.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+# SCAN OUTPUT GATES
+# A chain can end on a flop without reset, whose output is unknown after
+# reset. With SCAN_OUT_GATE set, each scan output is ANDed with scan_en, so
+# that it is 0 outside shift.
+set gate_outputs [expr { [info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE) }]
+if { $gate_outputs } {
+  set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set scan_enable_port [$block findBTerm scan_en]
+  if { $scan_enable_port eq "NULL" || [$scan_enable_port getNet] eq "NULL" } {
+    error "SCAN_OUT_GATE needs a connected scan_en port"
+  }
+  set scan_enable_net [$scan_enable_port getNet]
+}
 set rows {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -330,6 +344,17 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set last [lindex $rows end 2]
   if { [regexp {\.stage1(\$.*)?$} $last] } {
     error "scan chain $chain ends on the synchronizer stage $last"
+  }
+  if { $gate_outputs } {
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable_net
+    [$gate findITerm Y] connect $gated_net
+    set driver [lindex [dict get $order $chain] end]
+    $gate setLocation [expr { int([lindex $driver 1]) }] [expr { int([lindex $driver 2]) }]
+    $gate setPlacementStatus PLACED
+    set net $gated_net
   }
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set port_buffer NULL

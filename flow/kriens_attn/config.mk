@@ -68,6 +68,10 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export SCAN_CLOCKS           = clk 16 pclk 1
 export SCAN_TILE_CHAINS      = $(LEVEL_BUILD)/../head_tile/scan/chains.txt
 
+# A chain can end on a flop without reset, so each scan output is gated by
+# scan_en and reads 0 outside shift.
+export SCAN_OUT_GATE         = 1
+
 # PLACEMENT
 export PLACE_DENSITY          = 0.5
 export GPL_TIMING_DRIVEN      = 1
@@ -89,8 +93,8 @@ export CLOCK_TRUNK_STEP        = 100
 export CTS_TREE_ARGS           = -max_skew 20 -buf_list "$(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)"
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(DESIGN_DIR)/clock_balance.tcl
-export CLOCK_DELAY_BUFFER      = BUFx4_ASAP7_75t_R
-export CLOCK_BALANCE_TOLERANCE = 16
+export CLOCK_DELAY_BUFFER      = BUFx2_ASAP7_75t_SL
+export CLOCK_BALANCE_TOLERANCE = 10
 
 # Mean clock arrival at the tile's sinks from its clock pin, slow corner,
 # from the tile's routed layout (run T3: 186.5 ps).

@@ -8,18 +8,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The hub's rows get the tile's stack of M1 and M2 rails with M5 and M6
 # straps, and M7 straps carry the supply up to M8. M6 is the only horizontal
 # layer over the query store, so its straps stand at twice the tile's pitch.
-# M8 and M9 straps run over the whole die. The M9 straps of the two nets
-# alternate every 25 um, so that each rail's bumps, 50 um apart and 25 um
-# from the other rail's, sit on a strap. The tiles' outlines block M1 to M7,
-# so those straps stop at them.
+# The tiles' outlines block M1 to M7, so those straps stop at them.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2
+
+# M8 and M9 carry only power and run over the whole die, at the layers'
+# widest straps (2 um) and the spacing that such straps need. The tiles'
+# whole current comes down through them, so M8 is nearly solid. M9 has a
+# group of five straps under each bump column, as wide as a 16 um bump pad.
+# The groups of the two nets alternate every 25 um, so that each rail's
+# bumps, 50 um apart and 25 um from the other rail's, sit on their group.
+set strap_width 1.96
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing 1.04 -pitch 6.0 -offset 3.0
+set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+foreach net {VDD VSS} group_centre {13.334 38.334} {
+  foreach shift {-6.0 -3.0 0.0 3.0 6.0} {
+    add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch 50.0 \
+      -offset [expr { $group_centre + $shift - $strap_width / 2.0 - $core_left }]
+  }
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
