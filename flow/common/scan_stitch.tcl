@@ -302,11 +302,27 @@ if { $gate_outputs } {
   }
   set scan_enable_net [$scan_enable_port getNet]
 }
+# SCAN INPUT BUFFERS
+# Where the chains are stitched after the ports got their buffers, as at the
+# top, SCAN_IN_BUFFER gives each scan input a buffer of its own.
+set buffer_inputs [expr { [info exists ::env(SCAN_IN_BUFFER)] && $::env(SCAN_IN_BUFFER) }]
+
 set rows {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
   if { $net eq "NULL" } {
     error "scan_in\[$chain\] has no net"
+  }
+  if { $buffer_inputs } {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set buffered_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+    lassign [scan_pin_location $port] x y
+    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+    $buffer setPlacementStatus PLACED
+    set net $buffered_net
   }
   set inverted 0
   set position 0

@@ -69,8 +69,10 @@ export SCAN_CLOCKS           = clk 16 pclk 1
 export SCAN_TILE_CHAINS      = $(LEVEL_BUILD)/../head_tile/scan/chains.txt
 
 # A chain can end on a flop without reset, so each scan output is gated by
-# scan_en and reads 0 outside shift.
+# scan_en and reads 0 outside shift. The chains are stitched after the ports
+# got their buffers, so the stitching buffers the scan inputs itself.
 export SCAN_OUT_GATE         = 1
+export SCAN_IN_BUFFER        = 1
 
 # PLACEMENT
 export PLACE_DENSITY          = 0.5

@@ -16,21 +16,15 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offset 2.0
 
-# M8 and M9 carry only power and run over the whole die, at the layers'
-# widest straps (2 um) and the spacing that such straps need. The tiles'
-# whole current comes down through them, so M8 is nearly solid. M9 has a
-# group of five straps under each bump column, as wide as a 16 um bump pad.
-# The groups of the two nets alternate every 25 um, so that each rail's
-# bumps, 50 um apart and 25 um from the other rail's, sit on their group.
+# M8 and M9 carry only power and run over the whole die as near-solid
+# meshes of the layers' widest straps (2 um) at the spacing that such
+# straps need, since the tiles' whole current comes down through them. The
+# first VDD strap on M9 lies on the grid of the bump columns, which stand
+# every 25 um from 13.334 um, VDD and VSS in turn.
 set strap_width 1.96
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing 1.04 -pitch 6.0 -offset 3.0
 set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
-foreach net {VDD VSS} group_centre {13.334 38.334} {
-  foreach shift {-6.0 -3.0 0.0 3.0 6.0} {
-    add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch 50.0 \
-      -offset [expr { $group_centre + $shift - $strap_width / 2.0 - $core_left }]
-  }
-}
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing 1.04 -pitch 6.0 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing 1.04 -pitch 6.0 -offset [expr { 7.334 - $core_left }]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
