@@ -5,6 +5,21 @@ source [file join [file dirname [info script]] read_design.tcl]
 # The SDC takes its mode from SIGNOFF_MODE, and once the tree is built its port budgets count from the mean clock
 # arrival, so clock_tree_built is set before it is read.
 set ::clock_tree_built $::env(CLOCK_TREE)
+
+# A clock gate whose test enable is held at 1 passes no rising edge in this timer, so in shift mode every register
+# behind a gate would go untimed and the mean clock arrival of the port budgets would leave them out. The test
+# enables are held at 0 instead, which passes the clock as the held 1 does, with the functional enable free.
+if { $::env(SIGNOFF_MODE) eq "shift" } {
+  set gate_enables {}
+  foreach gate [get_cells -hierarchical -quiet * -filter "ref_name =~ ICG*"] {
+    lappend gate_enables [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+  }
+  if { [llength $gate_enables] == 0 } {
+    error "no clock gate found for shift mode"
+  }
+  set_case_analysis 0 $gate_enables
+  puts "shift mode: test enables of [llength $gate_enables] clock gates held at 0"
+}
 require_files $::env(SDC)
 read_sdc $::env(SDC)
 if { $::clock_tree_built } {
