@@ -109,7 +109,7 @@ $(addprefix vt-share-,$(LEVELS)): vt-share-%: scripts/vt_share.tcl
 # SCAN SHIFT
 # Every chain of the level's netlist is shifted with scan_en high and every
 # flop is compared with its place in the chain file; the top runs with the
-# tile netlist joined.
+# tile netlist joined, and both its clocks take the shift clock.
 scan-shift: scan-shift-head_tile scan-shift-kriens_attn
 
 scan-shift-head_tile: $(call check_inputs,head_tile)
@@ -117,6 +117,6 @@ scan-shift-head_tile: $(call check_inputs,head_tile)
 	  --chains $(BUILD)/head_tile/scan/chains.txt --work $(CHECKS)/scan/head_tile --jobs $(CHECK_THREADS)
 
 scan-shift-kriens_attn: $(call check_inputs,head_tile) $(call check_inputs,kriens_attn)
-	python3 scripts/scan_shift.py --top kriens_attn --netlist $(call check_netlist,kriens_attn) \
+	python3 scripts/scan_shift.py --top kriens_attn --clock clk --clock pclk --netlist $(call check_netlist,kriens_attn) \
 	  --netlist $(call check_netlist,head_tile) --chains $(BUILD)/kriens_attn/scan/chains.txt \
 	  --work $(CHECKS)/scan/kriens_attn --jobs $(CHECK_THREADS)
