@@ -480,7 +480,12 @@ Skew is planned as 25 ps inside the tile, 10 ps between the four tile
 clock pins, and about 45 ps that OCV takes on the unshared branches below
 the central tap, 80 ps in all. The trunk and branches run on M6 and M7 with
 double width and spacing. The top's own flops and macros are balanced to
-the tile sinks' mean.
+the tile sinks' mean: each quarter of the hub and each clock gate's
+registers are brought to the mean arrival at the tile pins plus the tile's
+own mean insertion, 186.5 ps at the slow corner, by delay buffers ahead of
+that branch. A clock gate hangs on a branch of its own from the central
+tap, not on a quarter's tree, since its registers would otherwise come a
+whole tree's depth late.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -521,23 +526,28 @@ Floorplan
 Top
 ~~~
 
-The top is a 1.4:1 rectangle, first sized at 440 x 314 um and now
-426.668 x 304.763 um, set by four tiles, three 10 um channels and 5 um end
-strips across. The four tiles
-stand in a row along the south edge, tile 0 at the west, with 10 um plain
-channels between them. The hub runs along the whole north side, about 110
-um deep, and every tile's pin edge faces it.
+The top was first sized as a 1.4:1 rectangle of 440 x 314 um. Its width,
+426.668 um, is set by four tiles, three 10 um channels and 5 um end strips.
+Its height is now 371.0 um (1.15:1): the tiles block M1 to M7, so all of
+the top's wiring lies in the hub, and at 1.4:1 global routing overflowed by
+28,000 horizontal tracks. The four tiles stand in a row along the south
+edge, tile 0 at the west, with 10 um plain channels between them. The hub
+runs along the whole north side, about 180 um deep, and every tile's pin
+edge faces it.
 
 * NPU ports on the hub's stretch of the west edge, with ingress and egress
   next to them.
 * APB ports on the north edge, west of center, with ``apb_regs`` under
   them.
-* The eight query-store macros in the middle of the hub as four mirrored
-  pairs, pins facing the crossbar between them. The ranking macro and the
-  ranker sit next to them.
-* The ``clk`` port at the NE corner. A trunk runs west along the hub to a
-  central tap, and balanced branches go to the four tile clock pins and to
-  the hub's clusters.
+* The eight query-store macros in the middle of the hub, along its north
+  edge, as four mirrored pairs, pins facing the crossbar between them. The
+  ranking macro and the ranker sit next to them. Over the macros only M6
+  runs east to west, so the hub's east-west wiring takes the channel between
+  the store and the tiles.
+* The ``clk`` port at the NE corner. A trunk runs down the hub's east end
+  and west along that channel to a central tap, and balanced branches go to
+  the four tile clock pins, to a tap in each quarter of the hub and to the
+  hub's clock gates.
 
 Tile
 ~~~~
@@ -558,9 +568,11 @@ Routing and power grid
 Tiles route signals on M1 to M6 and the top on M1 to M7; M8 and M9 carry
 only power. The tile has M1 rails and M5, M6 and M7 straps, with its supply
 pins on M7. The top has M8 and M9 straps over everything, joined to the
-tiles' M7 pins and to its own stack in the hub. The supply comes from the
-SoC's bump array, modelled as feed points on M9 at a 50 um pitch for each
-rail, the rails offset by 25 um.
+tiles' M7 pins and to its own stack in the hub. Since the tiles' whole
+current comes down through them, both layers are near-solid meshes of 2 um
+straps, VDD and VSS in turn every 3 um. The supply comes from the SoC's
+bump array, modelled as 16 um pads on M9 at a 50 um pitch for each rail,
+the rails offset by 25 um, each pad feeding the rail's straps under it.
 
 Modes and scan
 --------------

@@ -99,7 +99,7 @@ if { $level eq "head_tile" } {
   expect [expr { $utilization >= 53.0 && $utilization <= 75.0 }] \
     "tile utilization from 53% at the floorplan, at most 75% once placed"
 } else {
-  expect [near [expr { $die_width / $die_height }] 1.4 0.02] "top outline is 1.4:1"
+  expect [near [expr { $die_width / $die_height }] 1.15 0.02] "top outline is 1.15:1"
 }
 
 # MACROS
@@ -157,7 +157,7 @@ if { $level eq "head_tile" } {
       "[$inst getName] on the south edge, pin edge facing the hub"
   }
   set hub_depth [expr { $die_top - $tile_top }]
-  expect [expr { $hub_depth >= 100.0 && $hub_depth <= 125.0 }] [format "hub %.1f um deep" $hub_depth]
+  expect [expr { $hub_depth >= 175.0 && $hub_depth <= 190.0 }] [format "hub %.1f um deep" $hub_depth]
 
   # Channels between the tiles stay within 10 to 12 um and free of cells.
   set channels {}
