@@ -299,6 +299,17 @@ $(BUILD)/%/place/layout.png: $(BUILD)/%/place.done
 	LEFS="$(LEFS_$*)" IN_DEF=$(BUILD)/$*/place/$*.def OUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_init flow/common/image.tcl > $(BUILD)/$*/place/image.log 2>&1
 
+# Pictures of the routed levels for the documents, scaled down and stripped
+# of dates
+DOC_IMAGE_WIDTH_head_tile   := 500
+DOC_IMAGE_WIDTH_kriens_attn := 900
+
+.PHONY: doc-images
+doc-images: $(foreach level,$(LEVELS),doc/images/$(level)_routed.png)
+
+doc/images/%_routed.png: $(BUILD)/%/final.done
+	convert $(BUILD)/$*/final/layout.png -resize $(DOC_IMAGE_WIDTH_$*)x -colors 64 -strip $@
+
 check-%: $(BUILD)/%/place.done
 	LEFS="$(LEFS_$*)" IN_DEF=$(BUILD)/$*/place/$*.def LEVEL=$* CONFIG=flow/$*/config.mk \
 	openroad -exit -no_init scripts/check_floorplan.tcl

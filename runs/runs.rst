@@ -113,6 +113,96 @@ tiles.
      - --
      - --
      - 89,989 um2 design area
+   * - C2
+     - kriens_attn
+     - 6100de5
+     - clock tree and repair
+     - +9.0
+     - 0
+     - +18.7 (SS), +9.7 (FF)
+     - --
+     - --
+     - 90,197 um2 design area
+   * - R1
+     - kriens_attn
+     - 6100de5
+     - global route (stopped)
+     - --
+     - --
+     - --
+     - 28,138
+     - --
+     - --
+   * - R2
+     - kriens_attn
+     - working copy before 0cc3060 (1.27:1)
+     - global route
+     - -162.9
+     - -505.4
+     - -2.8 (SS), -19.1 (FF)
+     - 11,867
+     - --
+     - 91,221 um2 design area
+   * - R3
+     - kriens_attn
+     - working copy before 0cc3060 (1.2:1, store north)
+     - global route
+     - +94.2
+     - 0
+     - +26.6 (SS), +9.7 (FF)
+     - 792
+     - --
+     - 90,199 um2 design area
+   * - R4
+     - kriens_attn
+     - 0cc3060
+     - GDS
+     - +47.6 (SS)
+     - 0
+     - +35.0 (SS), +11.2 (FF)
+     - 110
+     - 0
+     - 90,114 um2 design area
+   * - R5
+     - kriens_attn
+     - b8c89aa
+     - GDS
+     - +45.6 (SS)
+     - 0
+     - +38.6 (SS), +13.3 (FF)
+     - 122
+     - 0
+     - --
+   * - S1, S2
+     - kriens_attn
+     - layouts R4 and R5
+     - whole sign-off (S2 stopped)
+     - met
+     - 0
+     - met
+     - --
+     - --
+     - --
+   * - R6
+     - kriens_attn
+     - 5add7e7
+     - GDS
+     - +35.3 (SS)
+     - 0
+     - +35.4 (SS), +14.0 (FF)
+     - 788
+     - 0
+     - 90,113 um2 design area
+   * - S3
+     - kriens_attn
+     - layout R6, configuration bfd9892
+     - whole sign-off
+     - +43.5 (SS)
+     - 0
+     - +13.5 (FF)
+     - --
+     - 0
+     - --
    * - T1
      - head_tile
      - 562115e (tile RTL of 37bf871)
@@ -143,6 +233,26 @@ tiles.
      - 0
      - 0
      - 23,295 placed, 3,647 um2
+   * - T4
+     - head_tile
+     - 6100de5 (tile unchanged since c51325f, GDS with fixed dates)
+     - GDS and whole sign-off: SIGNOFF PASS
+     - +28.6 (SS)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 23,295 placed, 3,647 um2
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4a9ae2b, the last commit that changed
+``rtl/``. The first full pass (runs C2, R1 to R5, S1 and S2) took both
+levels to GDS and sign-off without an RTL change: the top's setup misses
+at placement (run P6) closed once the clock tree and the repairs after it
+stood. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 Records of the runs that decided something:
 
@@ -150,4 +260,7 @@ Records of the runs that decided something:
 * Top placement: P3 to P8, the top's long paths, what fixed them, and the
   region trials that did not help; C1, a first clock tree of the top.
 * Tile sign-off, first whole run: T1, with the sign-off report's failing
-  items and the figures of each stage, and runs T2 and T3.
+  items and the figures of each stage, and runs T2 to T4.
+* Top clock tree, routing and GDS: C2 and R1 to R4, the trunk and the
+  balance of the hub's branches, the overflow of global routing and the
+  outline changes that removed it.

@@ -125,3 +125,22 @@ Run T3 is the same run with those rows removed, at commit c51325f:
    PASS  mutants      2 of 2 items passed, 1240 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS head_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Fourth whole run
+----------------
+
+Run T4 signs off the same tile layout once more, at commit 6100de5. The
+routed-timing hook had moved to ``tools/``, so the tile was rebuilt; the
+DEF, netlist and parasitics came out the same as T3's, but the GDS did not,
+since its writer stamps the run's time. The final stage now fixes those
+dates, and two builds then gave the same GDS hash. The top's ``levels``
+check needs the tile's passing run on the very GDS that the top reads.
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 1316 s
+   PASS  drc          3 of 3 items passed, 1336 s
+   PASS  mutants      2 of 2 items passed, 1500 s
+   PASS  ir           2 of 2 items passed, 1603 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS head_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
