@@ -5,6 +5,7 @@ from pathlib import Path
 BUMP_PITCH = 50000
 RAIL_OFFSET = 25000
 PAD = 16000
+PAD_STEPS = (-6000, -3000, 0, 3000, 6000)
 NETS = ("VDD", "VSS")
 DIE = re.compile(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;")
 NET = re.compile(r"^\s*- (\S+)")
@@ -59,15 +60,17 @@ def main():
     for index in range(count):
         columns[NETS[index % 2]].append(first + index * RAIL_OFFSET)
 
-    # One point on each of the rail's straps that lie under a pad, at each row
+    # Points every 3 um along each of the rail's straps under a pad, so that
+    # the pad feeds the straps over its whole length
     for net in NETS:
         print(f"sources.{net} = [")
         for column in columns[net]:
             under = [x for x, low, high, width in sorted(straps[net])
-                     if abs(x - column) + width // 2 <= PAD // 2 and all(low <= y <= high for y in rows)]
+                     if abs(x - column) + width // 2 <= PAD // 2 and all(low <= y + step <= high for y in rows for step in PAD_STEPS)]
             if not under:
                 sys.exit(f"feed_points.py: no {net} strap lies under the pad at x {column / 1000:g}")
-            points = [f'["M9", {x / 1000:g}, {y / 1000:g}]' for x in under for y in rows]
+            points = [f'["M9", {x / 1000:g}, {(y + step) / 1000:g}]'
+                      for x in under for y in rows for step in PAD_STEPS]
             print("  " + ", ".join(points) + ",")
         print("]")
 
