@@ -261,6 +261,8 @@ Records of the runs that decided something:
   region trials that did not help; C1, a first clock tree of the top.
 * Tile sign-off, first whole run: T1, with the sign-off report's failing
   items and the figures of each stage, and runs T2 to T4.
-* Top clock tree, routing and GDS: C2 and R1 to R4, the trunk and the
+* Top clock tree, routing and GDS: C2 and R1 to R6, the trunk and the
   balance of the hub's branches, the overflow of global routing and the
-  outline changes that removed it.
+  outline changes that removed it, the grid changes after S1 and S2, and
+  the project's checks on the final layouts.
+* Top sign-off: S3, with the report's lines and figures.
