@@ -247,3 +247,13 @@ M8 is:
 The scan shift test also failed on R4's and R6's netlists: it drove only
 ``clk``, so the chain on ``pclk`` never moved. With both clocks driven it
 passes for all 17 chains.
+
+Scripts seen to fail
+--------------------
+
+The scripts that this pass added or changed were each seen to fail on a bad
+input: ``scripts/gds_stamp.py`` on a GDS cut off at 100,000 bytes ("no
+ENDLIB record"), ``scripts/feed_points.py`` on the tile's DEF, which has no
+M9 straps, ``clock_balance.tcl`` on the first layouts, where a branch stayed
+more than its tolerance off the tile sinks' mean, and the scan shift test
+on chain 16 before it drove ``pclk``.
