@@ -1,43 +1,81 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order and reports each one.
+# Runs the landing checks, the independent ones side by side, and reports each one.
 set -u
 cd "$(dirname "$0")/.."
 
 out=build/ci
-mkdir -p "$out"
-passed=0
-failed=0
+mkdir -p "$out/status"
+rm -f "$out"/status/*
 
+# Each step prints its line and the failing log's tail in one piece, so that
+# steps ending together do not mix their lines.
 step() {
   local name=$1
   shift
   local start=$SECONDS
+  local verdict=FAIL
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $name ($((SECONDS - start)) s)"
-    tail -25 "$out/$name.log"
+    verdict=PASS
   fi
+  echo "$verdict" > "$out/status/$name"
+  {
+    flock 9
+    echo "$verdict  $name ($((SECONDS - start)) s)"
+    if [ "$verdict" = FAIL ]; then
+      tail -25 "$out/$name.log"
+    fi
+  } 9> "$out/status/print.lock"
 }
 
+# THREADS
+# Three lanes of four threads, twelve in all. Only the flow lane calls make,
+# so no two makes ever build the same target at once.
+lane_threads=4
+flow=(make NUM_CORES=$lane_threads SYNTH_THREADS=$lane_threads)
+
 # FUNCTION
-step function-kriens_attn signoff run signoff/kriens_attn.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function-kriens_attn"
-step function-head_tile signoff run signoff/head_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function-head_tile"
+step function-kriens_attn signoff run signoff/kriens_attn.toml --only lock,design,bench,coverage,mutants \
+  -j $lane_threads --out "$out/function-kriens_attn" &
 
-# FLOW THROUGH PLACEMENT
-step place-head_tile make place-head_tile
-step equivalence-head_tile make equivalence-head_tile
-step place-kriens_attn make place-kriens_attn
+step function-head_tile signoff run signoff/head_tile.toml --only lock,design,bench,coverage,mutants \
+  -j $lane_threads --out "$out/function-head_tile" &
+function_tile=$!
 
-# CONSTRAINTS AND TAPS
-step early-head_tile signoff run signoff/head_tile.toml --early build/head_tile/place/head_tile.def --out "$out/early-head_tile"
-step early-kriens_attn signoff run signoff/kriens_attn.toml --early build/kriens_attn/place/kriens_attn.def --out "$out/early-kriens_attn"
+# TILE THROUGH PLACEMENT
+step place-head_tile "${flow[@]}" place-head_tile
+step equivalence-head_tile "${flow[@]}" equivalence-head_tile
+step floorplan-head_tile "${flow[@]}" check-head_tile
 
-# FLOORPLAN AND SCAN TARGETS
-step floorplan-head_tile make check-head_tile
-step floorplan-kriens_attn make check-kriens_attn
+# TOP THROUGH PLACEMENT AND ITS CHECKS
+{
+  step place-kriens_attn "${flow[@]}" place-kriens_attn
+  step floorplan-kriens_attn "${flow[@]}" check-kriens_attn
+  step early-kriens_attn signoff run signoff/kriens_attn.toml --early build/kriens_attn/place/kriens_attn.def \
+    -j $lane_threads --out "$out/early-kriens_attn"
+} &
 
+# TILE CONSTRAINTS AND TAPS
+# These take the threads of the tile's function step once it has ended.
+wait "$function_tile"
+step early-head_tile signoff run signoff/head_tile.toml --early build/head_tile/place/head_tile.def \
+  -j $lane_threads --out "$out/early-head_tile"
+
+wait
+
+# SUMMARY
+# A step that left no verdict did not run to its end, and fails.
+passed=0
+failed=0
+for name in function-kriens_attn function-head_tile place-head_tile equivalence-head_tile place-kriens_attn \
+  early-head_tile early-kriens_attn floorplan-head_tile floorplan-kriens_attn; do
+  if [ "$(cat "$out/status/$name" 2>/dev/null)" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    if [ ! -e "$out/status/$name" ]; then
+      echo "FAIL  $name (no verdict)"
+    fi
+  fi
+done
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
