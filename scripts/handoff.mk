@@ -1,0 +1,181 @@
+# HAND-OFF
+# The rules read finished layouts and sign-off runs and never start a layout
+# stage. The HANDOFF_* variables can point the inputs at copies.
+HANDOFF         ?= $(BUILD)/handoff
+HANDOFF_WORK    ?= $(HANDOFF)/work
+HANDOFF_THREADS ?= 4
+TILE_BUDGETS    ?= doc/tile_budgets.csv
+HANDOFF_MACROS  := $(basename $(notdir $(SRAM_LEFS)))
+
+$(foreach level,$(LEVELS),$(eval HANDOFF_FINAL_$(level) ?= $(BUILD)/$(level)/final))
+$(foreach level,$(LEVELS),$(eval HANDOFF_ODB_$(level) ?= $(call results_of,$(level))/6_final.odb))
+$(foreach level,$(LEVELS),$(eval HANDOFF_SIGNOFF_$(level) ?= $(BUILD)/signoff/$(level)))
+
+# The view check compares each port group at both corners. The two timers
+# differ by up to about 6 ps on a hold figure of the same layout.
+VIEW_TOLERANCE_PS       ?= 10
+VIEW_GROUPS_kriens_attn := npu_in_ npu_out_ apb_ scan_ rst_n presetn
+
+# GDS contents
+HANDOFF_CELLS_head_tile      := $(HANDOFF_MACROS)
+HANDOFF_CELLS_kriens_attn    := head_tile $(HANDOFF_MACROS)
+HANDOFF_NETLISTS_head_tile   := $(HANDOFF)/head_tile/head_tile_sim.v
+HANDOFF_NETLISTS_kriens_attn := $(HANDOFF)/kriens_attn/kriens_attn_sim.v $(HANDOFF)/head_tile/head_tile_sim.v
+HANDOFF_SAME_kriens_attn     := --same-as head_tile=$(HANDOFF)/head_tile/head_tile.gds
+
+# Files that the sign-off run read, as READ=NOW. The GDS and the tile views
+# are checked as handed off.
+HANDOFF_READ_head_tile   := $(BUILD)/head_tile/final/head_tile.gds=$(HANDOFF)/head_tile/head_tile.gds \
+	$(BUILD)/head_tile/final/head_tile.def=$(HANDOFF_FINAL_head_tile)/head_tile.def
+HANDOFF_READ_kriens_attn := $(BUILD)/kriens_attn/final/kriens_attn.gds=$(HANDOFF)/kriens_attn/kriens_attn.gds \
+	$(BUILD)/kriens_attn/final/kriens_attn.def=$(HANDOFF_FINAL_kriens_attn)/kriens_attn.def \
+	$(BUILD)/head_tile/final/head_tile.gds=$(HANDOFF)/head_tile/head_tile.gds \
+	$(TILE_LEF)=$(HANDOFF)/head_tile/head_tile.lef \
+	$(TILE_SLOW_LIB)=$(HANDOFF)/head_tile/head_tile_slow.lib \
+	$(TILE_FAST_LIB)=$(HANDOFF)/head_tile/head_tile_fast.lib
+
+# Inputs that must exist. The Makefile takes every file as secondary, so a
+# missing input would otherwise leave an older hand-off file in place.
+handoff_inputs = $(addprefix $(HANDOFF_FINAL_$(1))/$(1).,gds def) $(HANDOFF_ODB_$(1)) $(HANDOFF_SIGNOFF_$(1))/report.json \
+	$(foreach corner,slow fast,$(HANDOFF_SIGNOFF_$(1))/parasitics/$(corner_tag_$(corner)).spef) \
+	$(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+
+handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds gds_check.txt $(1).lef $(1)_slow.lib $(1)_fast.lib \
+	$(1).v $(1)_sim.v $(1)_slow.spef $(1)_fast.spef $(1)_func.sdc $(1)_shift.sdc pin_order.csv signoff_inputs.txt)
+HANDOFF_FILES_head_tile   := $(call handoff_files,head_tile) $(HANDOFF)/head_tile/tile_budgets.csv
+HANDOFF_FILES_kriens_attn := $(call handoff_files,kriens_attn) $(HANDOFF)/kriens_attn/view_check.txt
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.tsv)
+
+# EACH LEVEL
+# The manifest is removed before anything else, so that a hand-off that stops
+# half way has none.
+define handoff_level
+.PHONY: handoff-open-$(1)
+handoff-open-$(1):
+	@rm -f $(HANDOFF)/$(1)/manifest.tsv
+	@missing=0; for input in $(call handoff_inputs,$(1)); do \
+	  test -f $$$$input || { echo "missing input $$$$input"; missing=1; }; done; test $$$$missing -eq 0
+
+$(HANDOFF_FILES_$(1)): | handoff-open-$(1)
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_FINAL_$(1))/$(1).gds
+$(HANDOFF)/$(1)/$(1)_slow.spef: $(HANDOFF_SIGNOFF_$(1))/parasitics/$(corner_tag_slow).spef
+$(HANDOFF)/$(1)/$(1)_fast.spef: $(HANDOFF_SIGNOFF_$(1))/parasitics/$(corner_tag_fast).spef
+HANDOFF_COPIES += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_fast.spef
+
+$(HANDOFF)/$(1)/gds_check.txt: $(HANDOFF)/$(1)/$(1).gds $(HANDOFF_NETLISTS_$(1)) scripts/gds_contents.py
+	python3 scripts/gds_contents.py $$< --top $(1) $(addprefix --netlist ,$(HANDOFF_NETLISTS_$(1))) \
+	  $(addprefix --cell ,$(HANDOFF_CELLS_$(1))) $(addprefix --black-box ,$(HANDOFF_MACROS)) $(HANDOFF_SAME_$(1)) \
+	  > $$@ 2>&1; status=$$$$?; cat $$@; test $$$$status -eq 0
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_sim.v &: $(HANDOFF_ODB_$(1)) scripts/write_netlists.tcl
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	IN_ODB=$(HANDOFF_ODB_$(1)) OUT_FULL=$(HANDOFF)/$(1)/$(1).v OUT_SIM=$(HANDOFF)/$(1)/$(1)_sim.v \
+	$$(PNR_COMMAND) scripts/write_netlists.tcl > $(HANDOFF_WORK)/$(1)/netlists.log 2>&1 \
+	|| { tail -20 $(HANDOFF_WORK)/$(1)/netlists.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc &: signoff/$(1).toml $(SDC_$(1)) scripts/mode_sdc.py
+	python3 scripts/mode_sdc.py signoff/$(1).toml $(1) $(HANDOFF)/$(1) --mode func --mode shift
+
+$(HANDOFF)/$(1)/pin_order.csv: $(HANDOFF_FINAL_$(1))/$(1).def scripts/pin_order.py
+	@mkdir -p $$(@D)
+	python3 scripts/pin_order.py $$< $$@
+
+# The sign-off run's parasitics and verdict hold only for the files that it read
+$(HANDOFF)/$(1)/signoff_inputs.txt: $(foreach pair,$(HANDOFF_READ_$(1)),$(lastword $(subst =, ,$(pair)))) \
+	scripts/signoff_inputs.py FORCE
+	python3 scripts/signoff_inputs.py $(HANDOFF_SIGNOFF_$(1))/report.json $(addprefix --as ,$(HANDOFF_READ_$(1))) \
+	  > $$@ 2>&1; status=$$$$?; cat $$@; test $$$$status -eq 0
+
+$(HANDOFF)/$(1)/manifest.tsv: $(HANDOFF_FILES_$(1)) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py $$@ $(HANDOFF_FILES_$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# TILE VIEWS
+# The tile hands off the views that the top was timed with.
+$(HANDOFF)/head_tile/head_tile.lef: $(TILE_LEF)
+$(HANDOFF)/head_tile/head_tile_slow.lib: $(TILE_SLOW_LIB)
+$(HANDOFF)/head_tile/head_tile_fast.lib: $(TILE_FAST_LIB)
+HANDOFF_COPIES += $(HANDOFF)/head_tile/head_tile.lef $(HANDOFF)/head_tile/head_tile_slow.lib \
+	$(HANDOFF)/head_tile/head_tile_fast.lib
+
+$(HANDOFF_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/head_tile/tile_budgets.csv: FORCE
+	@mkdir -p $(@D)
+	@test -f $(TILE_BUDGETS) || { echo "$(TILE_BUDGETS) does not exist yet. The closure work writes the tile budgets,"; \
+	  echo "and the tile's hand-off is not complete without them."; exit 1; }
+	@head -1 $(TILE_BUDGETS) | tr -d '\r' | grep -qx 'port_group,budget_ps,top_side_delay_ps,margin_ps' \
+	  || { echo "$(TILE_BUDGETS) must start with the columns port_group,budget_ps,top_side_delay_ps,margin_ps"; exit 1; }
+	@awk -F, 'NR > 1 && (NF != 4 || $$1 == "" || $$2 !~ /^-?[0-9.]+$$/ || $$3 !~ /^-?[0-9.]+$$/ || $$4 !~ /^-?[0-9.]+$$/) \
+	  { print FILENAME ":" NR ": not a port group with three figures in ps"; bad = 1 } END { exit bad }' $(TILE_BUDGETS)
+	cp $(TILE_BUDGETS) $@
+
+# TOP VIEWS
+# Written like the tile's, one session a corner and from constraints without
+# the input driver, but with sign-off's parasitics of that corner. The flow's
+# own extraction takes other via resistances, and port figures from it moved
+# by up to 30 ps against sign-off's.
+define timing_view
+@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+IN_ODB=$(HANDOFF_ODB_$(1)) IN_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef IN_SDC=$(SDC_$(1)) \
+LIBS="$(call corner_libs,$(corner_tag_$(2))) $(SRAM_LIBS) $(call tile_lib_of,$(1),$(2))" CORNER=$(2) SIGNOFF_MODE=func \
+LEVEL=$(1) OUT_LIB=$(HANDOFF)/$(1)/$(1)_$(2).lib OUT_LEF=$(3) \
+$(PNR_COMMAND) flow/common/timing_view.tcl > $(HANDOFF_WORK)/$(1)/view_$(2).log 2>&1 \
+|| { tail -20 $(HANDOFF_WORK)/$(1)/view_$(2).log; exit 1; }
+endef
+
+TOP_VIEW_INPUTS := $(HANDOFF_ODB_kriens_attn) $(SDC_kriens_attn) flow/common/timing_view.tcl
+
+$(HANDOFF)/kriens_attn/kriens_attn_slow.lib $(HANDOFF)/kriens_attn/kriens_attn.lef &: $(TOP_VIEW_INPUTS) \
+	$(HANDOFF)/kriens_attn/kriens_attn_slow.spef $(TILE_SLOW_LIB)
+	$(call timing_view,kriens_attn,slow,$(HANDOFF)/kriens_attn/kriens_attn.lef)
+
+$(HANDOFF)/kriens_attn/kriens_attn_fast.lib: $(TOP_VIEW_INPUTS) $(HANDOFF)/kriens_attn/kriens_attn_fast.spef $(TILE_FAST_LIB)
+	$(call timing_view,kriens_attn,fast,)
+
+# VIEW CHECK
+# The top's view is timed as a parent times it, as one instance, and the
+# routed top with the handed-off parasitics, both in the func mode.
+view_figures = LIBS="$(call corner_libs,$(corner_tag_$(2))) $(SRAM_LIBS) $(call tile_lib_of,$(1),$(2)) $(5)" \
+	NETLISTS="$(4)" TOP=$(3) SPEFS="$(6)" SDC=$(SDC_$(1)) SIGNOFF_MODE=func OUT=$(HANDOFF_WORK)/$(1)/$(3)_$(2).tsv \
+	$(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/compare_views.tcl \
+	> $(HANDOFF_WORK)/$(1)/$(3)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/$(3)_$(2).log; exit 1; }
+
+define view_check
+$(call view_figures,$(1),$(2),$(1),$(HANDOFF)/$(1)/$(1)_sim.v,,$(HANDOFF)/$(1)/$(1)_$(2).spef)
+$(call view_figures,$(1),$(2),$(1)_view,$(HANDOFF_WORK)/$(1)/$(1)_view.v,$(HANDOFF)/$(1)/$(1)_$(2).lib,)
+
+endef
+
+$(HANDOFF)/kriens_attn/view_check.txt: $(foreach corner,slow fast,$(HANDOFF)/kriens_attn/kriens_attn_$(corner).lib \
+	$(HANDOFF)/kriens_attn/kriens_attn_$(corner).spef) $(HANDOFF)/kriens_attn/kriens_attn_sim.v $(SDC_kriens_attn) \
+	$(TILE_SLOW_LIB) $(TILE_FAST_LIB) scripts/compare_views.tcl scripts/compare_views.py scripts/read_design.tcl
+	@mkdir -p $(HANDOFF_WORK)/kriens_attn
+	python3 scripts/compare_views.py wrapper $(HANDOFF)/kriens_attn/kriens_attn_sim.v kriens_attn \
+	  $(HANDOFF_WORK)/kriens_attn/kriens_attn_view.v
+	$(foreach corner,slow fast,$(call view_check,kriens_attn,$(corner)))
+	python3 scripts/compare_views.py compare --cell kriens_attn --tolerance $(VIEW_TOLERANCE_PS) \
+	  $(addprefix --group ,$(VIEW_GROUPS_kriens_attn)) \
+	  $(foreach corner,slow fast,--corner $(corner) $(HANDOFF_WORK)/kriens_attn/kriens_attn_view_$(corner).tsv \
+	    $(HANDOFF_WORK)/kriens_attn/kriens_attn_$(corner).tsv) \
+	  > $@ 2>&1; status=$$?; cat $@; test $$status -eq 0
+
+# RELEASE
+# Layouts, both sign-off runs, the project's checks and the hand-off, in that
+# order. SIGNOFF_STEPS names steps to run alone, and SIGNOFF_DRY_RUN=1 lists
+# the steps without running them.
+SIGNOFF_REPORT  ?= $(BUILD)/signoff
+PENDING         ?= signoff/pending
+SIGNOFF_STEPS   ?=
+SIGNOFF_DRY_RUN ?= 0
+
+.PHONY: signoff
+signoff:
+	MAKE_COMMAND=$(MAKE_COMMAND) SIGNOFF_REPORT=$(SIGNOFF_REPORT) PENDING=$(PENDING) SIGNOFF_DRY_RUN=$(SIGNOFF_DRY_RUN) \
+	scripts/signoff.sh $(SIGNOFF_STEPS)
