@@ -494,7 +494,8 @@ module kriens_attn_tb;
         end
         foreach (live[i]) begin
           for (int h = 0; h < HEADS; h++) begin
-            bit hold = (l == q_hold_layer) && (i == q_hold_position) && (h == 0) && !model.rank;
+            // Egress counts follow the live positions only where every live token goes out.
+            bit hold = (l == q_hold_layer) && (i == q_hold_position) && (h == 0) && model.out_mask == model.mask;
             in_beat.data = model.q_row[live[i]][h];
             in_beat.index = index++;
             in_beat.first = 1'b0;
@@ -984,32 +985,58 @@ module kriens_attn_tb;
 
   // TESTS
 
+  // A layer of more than 40 live tokens on a steady link takes 8N cycles of K/V ingress, N+1 slots of 2N cycles,
+  // and about 150 cycles for the first Q row and the tail. A bubble of one key step in every slot adds 2(N+1).
+  localparam int LAYER_TAIL_CYCLES = 180;
+
+  function automatic void check_layer_time(int seq);
+    longint live = layer_live[seq];
+    longint cycles = layer_last_cycle[seq] - layer_first_cycle[seq];
+    longint budget = 8 * live + 2 * live * (live + 1) + LAYER_TAIL_CYCLES;
+
+    if (live <= 40)
+      report_error($sformatf("bench: layer %0d has %0d live tokens, too few for the layer time check", seq, live));
+    else if (cycles > budget)
+      report_error($sformatf("layer %0d took %0d cycles for %0d live tokens, above the %0d of back-to-back slots", seq,
+                             cycles, live, budget));
+  endfunction
+
   task automatic test_workload();
-    config_t cfg = frame_builder::make_config(64, 144, 4, 'b0110, data_rand.range(0, 63), 4, 24);
+    config_t full_cfg = frame_builder::make_config(64, 144, 2, 'b10, data_rand.range(0, 63), 4, 24);
+    config_t pruned_cfg = frame_builder::make_config(3, 144, 2, 'b01, data_rand.range(0, 2), 4, 24);
     longint worst = 0;
     int first_seq = layers_queued;
     mask_t kept = '0;
 
-    cfg = frame_builder::with_ratio(cfg, 1, 255);
-    cfg = frame_builder::with_ratio(cfg, 2, 128);
+    // Every token live in a plain layer, then in a layer ranked at ratio 255, which keeps all 144 search tokens. Q
+    // rows of the 129th token of the ranking layer wait until egress has sent the 126th, so they are still unwritten a
+    // slot before the tiles need them.
+    full_cfg = frame_builder::with_ratio(full_cfg, 1, 255);
+    q_hold_layer = 1;
+    q_hold_position = 128;
+    program_config(full_cfg);
+    frame_builder::queue_frame(full_cfg);
+    if (layer_next_mask[first_seq + 1] != first_mask(full_cfg))
+      report_error("bench: ratio 255 did not keep every search token");
+    wait_idle();
 
-    // The ranking at ratio 128 keeps 72 chosen search tokens, so that the last layer's mask has a full word, an
-    // empty word, and tokens one, two, three, five, seven and nine apart inside a word.
+    // The ranking at ratio 128 keeps 72 chosen search tokens, so that the next mask has a full word, an empty word,
+    // and tokens one, two, three, five, seven and nine apart inside a word. The next layer holds the Q rows of its
+    // 68th token until egress has sent the 65th.
     kept[SEARCH_BASE +: 144] = {16'hFFFF, 16'h7777, 16'hF00F, 16'h0181, 16'h5555, 16'h9205, 16'h8421, 16'h0000,
                                 16'hFFFF};
+    pruned_cfg = frame_builder::with_ratio(pruned_cfg, 0, 128);
     data_steer_set = kept;
-    data_steer_layer = 2;
+    data_steer_layer = 0;
     data_steer_divisor = 8;
-
-    // The last layer has 136 live tokens. Q rows of the 129th wait until egress has sent the 126th, so they are
-    // still unwritten a slot before the tiles need them.
-    q_hold_layer = 3;
-    q_hold_position = 128;
-
-    program_config(cfg);
-    frame_builder::queue_frame(cfg);
-    if (layer_next_mask[first_seq + 2] != (kept | mask_t'({SEARCH_BASE{1'b1}})))
+    q_hold_layer = 1;
+    q_hold_position = 67;
+    program_config(pruned_cfg);
+    frame_builder::queue_frame(pruned_cfg);
+    if (layer_next_mask[first_seq + 2] != (kept | (first_mask(pruned_cfg) & mask_t'({SEARCH_BASE{1'b1}}))))
       report_error("bench: the ranking layer did not keep the chosen search tokens");
+    data_steer_layer = -1;
+    q_hold_layer = -1;
     wait_idle();
 
     for (int seq = first_seq; seq < layers_queued; seq++) begin
@@ -1020,6 +1047,9 @@ module kriens_attn_tb;
         worst = cycles;
     end
     $display("FIGURE layer_cycles %0d", worst);
+
+    for (int seq = first_seq; seq < layers_queued; seq++)
+      check_layer_time(seq);
   endtask
 
   task automatic test_latency();
@@ -1434,7 +1464,7 @@ module kriens_attn_tb;
     ready_rand = new(seed, 3);
 
     case (test_name)
-      "workload":      watchdog_us = 500.0;
+      "workload":      watchdog_us = 350.0;
       "latency":       watchdog_us = 30.0;
       "center":        watchdog_us = 100.0;
       "qgaps":         watchdog_us = 60.0;
