@@ -50,40 +50,57 @@ if {$sdc_mode eq "func"} {
 
 # PORT BUDGETS
 # Port delays count from the mean clock arrival at the registers. Once the clock tree is built, at_mean_arrival
-# adds a reference pin, so it must follow the clock, case analysis, drivers and loads. Both sides of every port
-# are registered close to the edge, so each side takes half the func period, in shift mode too.
+# adds a reference pin, so it must follow the clock, case analysis, drivers and loads. Each budget is the top-side
+# delay of its port group in the routed top, rounded up with some margin, as the specification derives it. The
+# top's wires into a tile pin are buffered every few microns, so most groups take more than half the period there,
+# and the tile, whose registers sit close to its edge, takes the rest. The budgets hold in shift mode too.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set port_budget 455
+set input_budget(in)       600
+set input_budget(out)      455
+set input_budget(control)  500
+set input_budget(live)     455
+set input_budget(reset)    455
+set input_budget(scan)     600
+set output_budget(qrd)     650
+set output_budget(out)     600
+set output_budget(control) 500
+set output_budget(prob)    600
+set output_budget(scan)    600
 
 # INGRESS AND Q READ
-set_input_delay {*}$outside -max $port_budget [get_ports {in_valid in_kind in_token in_data}]
+set_input_delay {*}$outside -max $input_budget(in) [get_ports {in_valid in_kind in_token in_data}]
 set_input_delay {*}$outside -min 0 [get_ports {in_valid in_kind in_token in_data}]
-set_output_delay {*}$outside -max $port_budget [get_ports {qrd_valid qrd_token}]
+set_output_delay {*}$outside -max $output_budget(qrd) [get_ports {qrd_valid qrd_token}]
 set_output_delay {*}$outside -min 0 [get_ports {qrd_valid qrd_token}]
 
 # OUTPUT ROWS
-set_output_delay {*}$outside -max $port_budget [get_ports {out_valid out_token out_data}]
+set_output_delay {*}$outside -max $output_budget(out) [get_ports {out_valid out_token out_data}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_token out_data}]
-set_input_delay {*}$outside -max $port_budget [get_ports out_ready]
+set_input_delay {*}$outside -max $input_budget(out) [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
 
 # LAYER CONTROL
-set control_inputs [get_ports {live_valid live_word live_bits ctl_layer_start ctl_first ctl_rank ctl_center
-                               ctl_score_shift ctl_out_scale ctl_qcount ctl_sync_go}]
-set_input_delay {*}$outside -max $port_budget $control_inputs
+set live_inputs [get_ports {live_valid live_word live_bits}]
+set_input_delay {*}$outside -max $input_budget(live) $live_inputs
+set_input_delay {*}$outside -min 0 $live_inputs
+set control_inputs [get_ports {ctl_layer_start ctl_first ctl_rank ctl_center ctl_score_shift ctl_out_scale ctl_qcount
+                               ctl_sync_go}]
+set_input_delay {*}$outside -max $input_budget(control) $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max $port_budget [get_ports {ctl_sync_req ctl_done ctl_qlat}]
+set_output_delay {*}$outside -max $output_budget(control) [get_ports {ctl_sync_req ctl_done ctl_qlat}]
 set_output_delay {*}$outside -min 0 [get_ports {ctl_sync_req ctl_done ctl_qlat}]
 
 # RANKING
 set rank_outputs [get_ports {prob_valid prob_token prob_exp prob_recip_valid prob_recip}]
-set_output_delay {*}$outside -max $port_budget $rank_outputs
+set_output_delay {*}$outside -max $output_budget(prob) $rank_outputs
 set_output_delay {*}$outside -min 0 $rank_outputs
 
 # RESET AND SCAN
 # rst_n is the synchronized core reset and lands on a local flop, so it is timed like data
-set_input_delay {*}$outside -max $port_budget [get_ports {rst_n scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in}]
-set_output_delay {*}$outside -max $port_budget [get_ports scan_out]
+set_input_delay {*}$outside -max $input_budget(reset) [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -max $input_budget(scan) [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max $output_budget(scan) [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -14,13 +14,43 @@ sdc = ["constraints/head_tile.sdc"]
 name = "shift"
 sdc = ["constraints/head_tile.sdc"]
 
-# Tile port budgets from the top floorplan: half the period on each side
+# Tile port budgets derived from the routed top: half the period where the top side needs less, more where it
+# needs more, as the specification tables them
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.455]
 output_ns = [0.0, 0.455]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "qrd_*"
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "prob_*"
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.600]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -27,9 +27,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/wire_rc.tcl
 
 # FLOORPLAN
-# The core holds cells and macros at 53% and keeps the 100 x 196 shape.
-export CORE_UTILIZATION  = 53
-export CORE_ASPECT_RATIO = 1.96
+# The outline was set at RTL freeze by 53% starting utilization in the 100 x
+# 196 shape, and stays fixed since.
+export DIE_AREA          = 0 0 96.667 187.394
+export CORE_AREA         = 1.08 1.08 95.58 186.30
 export CORE_MARGIN       = 1.08
 
 # Key and value macros are told apart by their instance names.
