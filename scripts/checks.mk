@@ -5,9 +5,9 @@ CHECK_STAGE   ?= place
 STA           ?= sta
 OPENROAD      ?= openroad
 
-.PHONY: checks flat-timing clock-flat clock-tile vt-share scan-shift scan-shift-head_tile scan-shift-kriens_attn
+.PHONY: checks flat-timing clock-flat clock-tile tile-budgets vt-share scan-shift scan-shift-head_tile scan-shift-kriens_attn
 
-checks: flat-timing clock-flat clock-tile vt-share reset-x scan-shift
+checks: flat-timing clock-flat clock-tile tile-budgets vt-share reset-x scan-shift
 
 # INPUTS
 # Each level is taken at its placement until sign-off has written its final netlist and parasitics
@@ -80,7 +80,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(FLAT_INPUTS)
 clock-flat: $(FLAT_INPUTS) scripts/clock_budget.tcl
 	@mkdir -p $(CHECKS)/clock
 	$(call flat_design,slow) SDC=$(SDC_kriens_attn) SIGNOFF_MODE=func CLOCK=clk OCV=0.05 \
-	MAX_INSERTION=595 MAX_SKEW=100 MAX_TIMER_SKEW=100 \
+	MAX_INSERTION=595 MAX_SKEW=100 \
 	$(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_budget.tcl > $(CHECKS)/clock/flat.log 2>&1; \
 	status=$$?; sed -n '/^clock clk /,$$p' $(CHECKS)/clock/flat.log | grep . || tail -20 $(CHECKS)/clock/flat.log; \
 	test $$status -eq 0
@@ -92,6 +92,16 @@ clock-tile: $(call check_inputs,head_tile) scripts/clock_budget.tcl scripts/read
 	MAX_INSERTION=240 MAX_SKEW=25 \
 	$(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_budget.tcl > $(CHECKS)/clock/tile.log 2>&1; \
 	status=$$?; sed -n '/^clock clk /,$$p' $(CHECKS)/clock/tile.log | grep . || tail -20 $(CHECKS)/clock/tile.log; \
+	test $$status -eq 0
+
+# TILE PORT BUDGETS
+# The top-side delay of each tile port group, flat at the slow corner in func mode, against the tile's budget
+tile-budgets: $(FLAT_INPUTS) scripts/tile_budgets.tcl $(SDC_head_tile)
+	@mkdir -p $(CHECKS)/budgets
+	$(call flat_design,slow) SDC=$(SDC_kriens_attn) SIGNOFF_MODE=func TILES="$(FLAT_TILES)" TILE_SDC=$(SDC_head_tile) \
+	OUT_CSV=$(CHECKS)/budgets/tile_budgets.csv \
+	$(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/tile_budgets.tcl > $(CHECKS)/budgets/tile.log 2>&1; \
+	status=$$?; sed -n '/^group /,$$p' $(CHECKS)/budgets/tile.log | grep . || tail -20 $(CHECKS)/budgets/tile.log; \
 	test $$status -eq 0
 
 # SLVT SHARE

@@ -72,7 +72,9 @@ set skew [expr { $latest - $earliest }]
 
 # TIMER'S SKEW
 # report_clock_skew counts launch and capture of the timed paths, with the setup uncertainty and the common path
-# credit included. Its -clocks option fails in this build, so the clock's section is taken from the full report.
+# credit included, and a clock gate's enable check counts as a capture at the gate, a tree's depth ahead of its
+# registers. It is printed for information; the gates' enables are judged by their own checks in the flat timing.
+# Its -clocks option fails in this build, so the clock's section is taken from the full report.
 with_output_to_variable text {
   report_clock_skew -setup -digits 1
 }
@@ -93,7 +95,6 @@ set unannotated [unannotated_nets 0]
 # VERDICT
 set max_insertion $::env(MAX_INSERTION)
 set max_skew $::env(MAX_SKEW)
-set judge_timer [expr { [info exists ::env(MAX_TIMER_SKEW)] && $::env(MAX_TIMER_SKEW) ne "" }]
 
 proc verdict { failed } {
   return [expr { $failed ? "FAIL" : "ok" }]
@@ -101,8 +102,7 @@ proc verdict { failed } {
 
 set insertion_failed [expr { $latest > $max_insertion }]
 set skew_failed [expr { $skew > $max_skew }]
-set timer_failed [expr { $judge_timer && $timer_skew > $::env(MAX_TIMER_SKEW) }]
-set failed [expr { $insertion_failed || $skew_failed || $timer_failed || [llength $unclocked] > 0 || $unannotated > 0 }]
+set failed [expr { $insertion_failed || $skew_failed || [llength $unclocked] > 0 || $unannotated > 0 }]
 
 puts [format "clock %s  %d sinks, %d of them macro pins, OCV %.0f%%" $::env(CLOCK) [llength $sinks] $macro_pins \
   [expr { 100 * $ocv }]]
@@ -110,12 +110,7 @@ puts [format "latest arrival    %7.1f ps  limit %5.1f  %-4s at %s" $latest $max_
   $latest_pin]
 puts [format "earliest arrival  %7.1f ps               at %s" $earliest $earliest_pin]
 puts [format "skew              %7.1f ps  limit %5.1f  %s" $skew $max_skew [verdict $skew_failed]]
-if { $judge_timer } {
-  set timer_limit [format "limit %5.1f  %s" $::env(MAX_TIMER_SKEW) [verdict $timer_failed]]
-} else {
-  set timer_limit "not judged"
-}
-puts [format "timer's skew      %7.1f ps  %s, with %.1f uncertainty, from %s to %s" $timer_skew $timer_limit \
+puts [format "timer's skew      %7.1f ps  for information, with %.1f uncertainty, from %s to %s" $timer_skew \
   $uncertainty $source_pin $target_pin]
 puts [format "sinks without a clock %d, nets without parasitics %d" [llength $unclocked] $unannotated]
 puts "clock budget [expr { $failed ? "FAIL" : "PASS" }]"

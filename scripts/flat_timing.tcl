@@ -46,7 +46,31 @@ if { abs($setup_worst) > 1e20 || abs($hold_worst) > 1e20 } {
   error "no constrained paths in mode $mode at corner $corner"
 }
 
-set failed [expr { $setup_worst < 0 || $hold_worst < 0 || $unannotated > 0 }]
+# CLOCK GATES
+# Each gate's enable is judged by the gate's own setup and hold checks at its enable pin.
+set gate_pins {}
+foreach gate [get_cells -hierarchical -quiet * -filter "ref_name =~ ICG*"] {
+  lappend gate_pins [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+}
+if { [llength $gate_pins] == 0 } {
+  error "no clock gate enable found"
+}
+set gate_setup 1e30
+set gate_hold 1e30
+foreach pin $gate_pins {
+  foreach {kind property} {setup slack_max hold slack_min} {
+    set slack [get_property $pin $property]
+    if { [string is double -strict $slack] } {
+      set gate_$kind [expr { min([set gate_$kind], $slack) }]
+    }
+  }
+}
+if { abs($gate_setup) > 1e20 || abs($gate_hold) > 1e20 } {
+  error "clock gate enables are not timed in mode $mode at corner $corner"
+}
+puts [format "clock gates %d, enable setup worst %.1f, hold worst %.1f" [llength $gate_pins] $gate_setup $gate_hold]
+
+set failed [expr { $setup_worst < 0 || $hold_worst < 0 || $gate_setup < 0 || $gate_hold < 0 || $unannotated > 0 }]
 puts [format "flat %-5s %-4s setup WNS %8.1f TNS %10.1f  hold worst %7.1f TNS %8.1f  unannotated %d  %s" \
   $mode $corner [expr { min(0.0, $setup_worst) }] $setup_total $hold_worst $hold_total $unannotated \
   [expr { $failed ? "FAIL" : "PASS" }]]

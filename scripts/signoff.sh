@@ -19,6 +19,7 @@ declare -A check_names=(
   [flat-timing]=flat_timing
   [clock-flat]=flat_clock
   [clock-tile]=tile_clock
+  [tile-budgets]=tile_budgets
   [vt-share]=vt_share
   [reset-x]=reset_x
   [scan-shift]=scan_shift
