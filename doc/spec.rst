@@ -340,8 +340,7 @@ path has six stages:
 Exit criterion 2 asks for every bank to answer within 6 cycles with no
 contention. The first layout of the top, with five stages, missed the clock
 by 182 ps on the leg from the bank select to the return register next to
-the tile, about 200 um, so the spare stage went there and the figure is now
-exactly 6. Tile reads have the highest priority, and the four tiles in
+the tile, so the spare stage went there and the figure is now exactly 6. Tile reads have the highest priority, and the four tiles in
 lockstep read four different banks, so their reads meet no contention in
 practice.
 
@@ -450,15 +449,23 @@ Q-read latency
 ~~~~~~~~~~~~~~
 
 Six stages from the tile's request register to its input register, as
-tabled above. The worst path is from tile 0 or tile 3
-to the opposite end of the bank row, about 300 um.
+tabled above. The longest legs are the request from tile 3 to the request
+register at bank 0 and the forward register below bank 0 to the return
+register above tile 3, each about 270 um east to west and 60 to 80 um north
+to south.
 
 Clock
 ~~~~~
 
 Insertion is at most 595 ps and skew at most 100 ps over every flop and
 macro clock pin of both levels, timed flat at the slow corner with 5% OCV.
-The latest tile clock pin is about 500 um of trunk from the NE corner.
+Skew is the latest late arrival at any of these pins less the earliest
+early arrival at any of them. A clock gate is part of the tree and not a
+sink, and its enable is judged by the gate's own setup and hold checks in
+the flat timing.
+The latest tile clock pin, tile 0's, is about 560 um of trunk and branch
+from the NE corner: 140 um down the east end, 205 um west to the central
+tap, and 210 um to the pin.
 
 .. list-table::
    :header-rows: 1
@@ -466,23 +473,26 @@ The latest tile clock pin is about 500 um of trunk from the NE corner.
    * - Part
      - Nominal
      - With 5% late derate
-   * - ``clk`` port to the latest tile clock pin
-     - 285 ps
-     - 299 ps
-   * - Tile clock pin to its latest sink
+   * - ``clk`` port to the latest tile clock pin, 560 um
+     - 320 ps
+     - 336 ps
+   * - Tile clock pin to its latest sink, budget
      - 240 ps
      - 252 ps
    * - Total
-     - 525 ps
-     - 551 ps
+     - 560 ps
+     - 588 ps
 
-Skew is planned as 25 ps inside the tile, 10 ps between the four tile
-clock pins, and about 45 ps that OCV takes on the unshared branches below
-the central tap, 80 ps in all. The trunk and branches run on M6 and M7 with
-double width and spacing. The top's own flops and macros are balanced to
+The trunk figure scales the first plan's 285 ps for 500 um. In the routed
+tile (run T5) sign-off gives a mean clock arrival of 158.1 ps and a skew of
+19.9 ps at its sinks, against a budget of 25 ps. Skew is then planned as that spread, 10
+ps between the four tile clock pins, and about 45 ps that OCV takes on the
+unshared branches below the central tap, 75 ps in all. The trunk and branches run
+on M6 and M7 with double width and spacing. The top's own flops and macros
+are balanced to
 the tile sinks' mean: each quarter of the hub and each clock gate's
 registers are brought to the mean arrival at the tile pins plus the tile's
-own mean insertion, 186.5 ps at the slow corner, by delay buffers ahead of
+own mean insertion, 158.1 ps at the slow corner, by delay buffers ahead of
 that branch. A clock gate hangs on a branch of its own from the central
 tap, not on a quarter's tree, since its registers would otherwise come a
 whole tree's depth late.
@@ -526,28 +536,69 @@ Floorplan
 Top
 ~~~
 
-The top was first sized as a 1.4:1 rectangle of 440 x 314 um. Its width,
-426.668 um, is set by four tiles, three 10 um channels and 5 um end strips.
-Its height is now 371.0 um (1.15:1): the tiles block M1 to M7, so all of
-the top's wiring lies in the hub, and at 1.4:1 global routing overflowed by
-28,000 horizontal tracks. The four tiles stand in a row along the south
-edge, tile 0 at the west, with 10 um plain channels between them. The hub
-runs along the whole north side, about 180 um deep, and every tile's pin
-edge faces it.
+The top is a 1.4:1 rectangle of 529.956 x 378.540 um, on the placement
+grid (0.054 um sites, 0.27 um rows, 1.08 um core margins). The four tiles
+stand in a row along the south edge, tile 0 at the west, with 10 um plain
+channels between them and a 5 um strip at the east end. The hub runs along
+the whole north side, 190.1 um deep, and every tile's pin edge faces it.
+The shape leaves a strip of 108.3 um west of the tile row, under the hub.
 
-* NPU ports on the hub's stretch of the west edge, with ingress and egress
-  next to them.
-* APB ports on the north edge, west of center, with ``apb_regs`` under
-  them.
-* The eight query-store macros in the middle of the hub, along its north
-  edge, as four mirrored pairs, pins facing the crossbar between them. The
-  ranking macro and the ranker sit next to them. Over the macros only M6
-  runs east to west, so the hub's east-west wiring takes the channel between
-  the store and the tiles.
+* NPU ingress ports (``npu_in_*``) and ``rst_n`` on the west edge along the
+  west strip, and NPU egress ports (``npu_out_*``) on the west edge along
+  the hub, nearer the query store that egress reads.
+* APB ports on the north edge, west of the middle, and scan ports east of
+  it.
+* The eight query-store macros along the hub's north edge as four mirrored
+  pairs, pins facing a 24 um crossbar channel inside each pair, and the
+  ranking macro east of them facing west. The store's middle lies halfway
+  between the tile row's middle and the die's, so that neither the tiles'
+  longest leg (bank 0 to tile 3, about 270 um east to west) nor the NPU
+  links' (bank 3 to the west edge, about 350 um) runs the die's width.
+* Register bands in the hub: each tile's return and capture registers in a
+  20 um band over the tile, and each bank's registers with tile h's forward
+  register in a 20 um band under pair h. The crossbar's bank selects, which
+  have no names to place by, settle between them.
 * The ``clk`` port at the NE corner. A trunk runs down the hub's east end
-  and west along that channel to a central tap, and balanced branches go to
-  the four tile clock pins, to a tap in each quarter of the hub and to the
-  hub's clock gates.
+  and west along the channel between the tiles and the store to a central
+  tap halfway between the clock pins of tiles 1 and 2. Balanced branches go
+  from there to the four tile clock pins, to a tap in each quarter of the
+  hub and to the hub's clock gates.
+
+The tiles block M1 to M7 under their row, so all of the top's wiring lies
+in the hub and the west strip. Its east-west demand along the store sets a
+lower bound on the hub's depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Signal nets across the worst north-south cut, through the store's
+       west half (1.15:1 top of run R6, counted by ``hub_demand.tcl``)
+     - 2,180
+   * - Tracks per um of depth on M4 and M6, less M6 straps and the
+       router's 25% reserve
+     - 26.7
+   * - Tracks over the store (M6 only, 84 um)
+     - 930
+   * - Open depth needed between the store and the tiles at 100% use
+     - 47 um
+   * - Store with halo and that depth
+     - 86 + 47 = 133 um
+
+The crossbar then needs room of its own below the store. Its registers
+take the two 20 um bands, and its bank selects and the 25,000 buffers that
+repair adds once the wires are routed take the depth between them. At
+1.4:1, with the regions above and a full global route after the repairs,
+the overflow left fell with depth: 44 tracks at 160 um, 11 at 175 um and
+1 to 8 at 190 um (runs F7, F8, F14 to F24), always below the store's west
+half or at a channel's mouth. The hub is therefore 190 um deep, which sets
+the die at 378.54 x 529.96 um. No depth or placement tried reached zero
+overflow; the runs record gives each trial. Every tile port crosses the
+tile row's pin edge upward (about 2,600 nets), against 36.4 vertical tracks
+per um of width on M5 and M7, so the north-south demand is far below its
+capacity. The top's logic fills about a tenth of the hub and strip, so it
+is placed at a density of 0.35 with two free sites beside each cell.
 
 Tile
 ~~~~
@@ -555,7 +606,8 @@ Tile
 One outline for all four copies, set by 53% starting utilization of cells
 and macros over the core. With the synthesized tile (9,278 um2 of cells and
 macros) that gives a core of 94.50 x 185.22 um and a die of 96.667 x
-187.394 um (18,115 um2), with 1.08 um margins, against the first estimate
+187.394 um (18,115 um2), with margins of at least 1.08 um once the core
+is snapped to the sites and rows, against the first estimate
 of about 100 x 196 um, which assumed 27,000 cells. The key macros stand stacked
 on the west edge, mirrored so that their pins face east. The value macros
 stand stacked on the east edge, pins facing west. The score macros sit
@@ -573,6 +625,11 @@ current comes down through them, both layers are near-solid meshes of 2 um
 straps, VDD and VSS in turn every 3 um. The supply comes from the SoC's
 bump array, modelled as 16 um pads on M9 at a 50 um pitch for each rail,
 the rails offset by 25 um, each pad feeding the rail's straps under it.
+The bump grid is modelled centred on the die, with the die's height and
+width over the pitch rounded down: 7 rows and 21 columns, which gives 77
+VDD and 70 VSS pads. The top's 2.0% holds at every node of
+the top, its own cells and macros included. The ranking macro is 8.36 um wide and its supply
+pins are M4 rails, so it gets M5, M6 and M7 straps of its own up to M8.
 
 Modes and scan
 --------------

@@ -99,7 +99,9 @@ if { $level eq "head_tile" } {
   expect [expr { $utilization >= 53.0 && $utilization <= 75.0 }] \
     "tile utilization from 53% at the floorplan, at most 75% once placed"
 } else {
-  expect [near [expr { $die_width / $die_height }] 1.15 0.02] "top outline is 1.15:1"
+  expect [near [expr { $die_width / $die_height }] 1.4 [expr { 0.054 / $die_height }]] \
+    [format "top outline is 1.4:1 to the placement grid (%.3f x %.3f um, %.5f:1)" $die_width $die_height \
+      [expr { $die_width / $die_height }]]
 }
 
 # MACROS
@@ -157,7 +159,12 @@ if { $level eq "head_tile" } {
       "[$inst getName] on the south edge, pin edge facing the hub"
   }
   set hub_depth [expr { $die_top - $tile_top }]
-  expect [expr { $hub_depth >= 175.0 && $hub_depth <= 190.0 }] [format "hub %.1f um deep" $hub_depth]
+  expect [near $hub_depth [setting HUB_DEPTH] 0.27] [format "hub %.1f um deep" $hub_depth]
+  set west_strip [expr { [lindex [box_of [lindex $tiles 0]] 0] - $die_left }]
+  set east_strip [expr { $die_right - [lindex [box_of [lindex $tiles end]] 2] }]
+  expect [expr { $east_strip >= [setting SIDE_STRIP] - 0.2 && $east_strip <= [setting SIDE_STRIP] + 0.2 }] \
+    [format "tile row against the east end, strip %.2f um" $east_strip]
+  puts [format "west strip %.1f um" $west_strip]
 
   # Channels between the tiles stay within 10 to 12 um and free of cells.
   set channels {}
@@ -232,7 +239,7 @@ foreach bterm [$block getBTerms] {
     if { $level eq "head_tile" } {
       set right_side [near $y1 $die_top 0.01]
     } elseif { [string match npu_* $name] } {
-      set right_side [expr { [near $x0 $die_left 0.01] && $middle_y >= $tile_top }]
+      set right_side [near $x0 $die_left 0.01]
     } elseif { [string match apb_* $name] } {
       set right_side [expr { [near $y1 $die_top 0.01] && $middle_x < ($die_left + $die_right) / 2.0 }]
     } elseif { $name eq "clk" } {
@@ -253,7 +260,7 @@ if { $level eq "head_tile" } {
     "clock pin in the middle of the north edge"
 } else {
   expect [expr { [llength $misplaced] == 0 }] \
-    "NPU ports west along the hub, APB ports north of the west half, clk at the north-east corner ([lrange $misplaced 0 4])"
+    "NPU ports on the west edge, APB ports north of the west half, clk at the north-east corner ([lrange $misplaced 0 4])"
 }
 
 # ROUTING LAYERS

@@ -38,7 +38,6 @@ set row_height [trunk_um [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 # GEOMETRY
 set core [$block getCoreArea]
-set core_left [trunk_um [$core xMin]]
 set core_right [trunk_um [$core xMax]]
 
 set clock_bterm [$block findBTerm clk]
@@ -91,7 +90,7 @@ if { $store_bottom > 1e8 } {
 
 # The branch strip lies between the tiles' halo and the store
 set strip_y [expr { ($tile_top + $halo + $store_bottom - $halo) / 2.0 }]
-set middle [expr { ($core_left + $core_right) / 2.0 }]
+set middle [expr { ([lindex [lindex $tile_pins 1] 1] + [lindex [lindex $tile_pins 2] 1]) / 2.0 }]
 set east_x [expr { min($port_x, $core_right - 5.0) }]
 
 proc inside_macro { x y } {

@@ -30,20 +30,29 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/wire_rc.tcl
 export ADDITIONAL_GDS  = $(LEVEL_BUILD)/../head_tile/final/head_tile.gds
 
 # FLOORPLAN
-# The outline follows the tile: four tiles and three channels across. At
-# 1.4:1 the hub was 115 um deep and global routing overflowed by 28,000
-# horizontal tracks in the strips above and below the query store (run R1),
-# by 11,900 at 1.27:1 (run R2) and by 792 at 1.2:1 with the store along
-# the north edge (run R3), so the hub is about 66 um deeper.
+# The tiles block M1 to M7 under their row, so the hub carries all of the
+# top's wiring. Its depth is set by the east-west demand along the query
+# store and by the crossbar below it (the specification derives it), and
+# the 1.4:1 shape then gives the die's width, which leaves a strip west of
+# the tile row.
 export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/outline.tcl
-export ASPECT_RATIO        = 1.15
+export ASPECT_RATIO        = 1.4
+export HUB_DEPTH           = 190
 export TILE_CHANNEL        = 10
 export SIDE_STRIP          = 5
 export CORE_MARGIN         = 1.08
 
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
-export CROSSBAR_CHANNEL    = 20
+# Each pair's channel takes both macros' 530 signal pins out at its south
+# end, where global routing was tightest at 20 um (runs F5 and F6).
+export CROSSBAR_CHANNEL    = 24
 export MACRO_HALO          = 2
+
+# Bands of the hub that hold each tile's return and capture registers, over
+# the tile, and each bank's registers with one tile's forward register,
+# under the bank's pair
+export TILE_REGISTER_BAND  = 20
+export STORE_REGISTER_BAND = 20
 
 export TAPCELL_TCL         = $(DESIGN_DIR)/../common/tapcell.tcl
 export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
@@ -75,7 +84,15 @@ export SCAN_OUT_GATE         = 1
 export SCAN_IN_BUFFER        = 1
 
 # PLACEMENT
-export PLACE_DENSITY          = 0.5
+# With the crossbar's registers kept to their regions, its bank selects and
+# the buffers that repair adds once the wires are routed still packed to 64%
+# over 45 x 20 um below banks 1 and 2 (run F4), and global routing
+# overflowed there. The top's cells fill about a tenth of the hub, so each
+# cell keeps two sites free on either side in global placement and in every
+# legalization after it.
+export PLACE_DENSITY          = 0.35
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 2
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
@@ -99,14 +116,14 @@ export CLOCK_DELAY_BUFFER      = BUFx2_ASAP7_75t_SL
 export CLOCK_BALANCE_TOLERANCE = 10
 
 # Mean clock arrival at the tile's sinks from its clock pin, slow corner,
-# from the tile's routed layout (run T3: 186.5 ps).
-export TILE_CLOCK_INSERTION    = 186.5
+# from the tile's routed layout (run T5: 158.1 ps).
+export TILE_CLOCK_INSERTION    = 158.1
 
 # Hold inside a tile reads 4 to 6 ps worse in flat timing than in the tile's
 # own view, and the tile keeps that margin. The top keeps its own.
 export HOLD_SLACK_MARGIN       = 5
 
 # ROUTING
-export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/report_timing.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_final.tcl
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/route_repair.tcl
 export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)

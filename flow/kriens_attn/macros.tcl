@@ -30,23 +30,29 @@ if { $tiles ne {u_tile0 u_tile1 u_tile2 u_tile3} || [llength $store_macros] != 8
 }
 
 # TILES
-# Tile 0 at the west, all on the south edge of the core, pin edge up. Each
-# tile starts on an M5 track so that its pins stay on the top's tracks, and
-# the channels round up to the next track.
+# Tile 0 at the west, all on the south edge of the core, pin edge up, and
+# the row against the east end strip. Each tile starts on an M5 track so that
+# its pins stay on the top's tracks, and the channels round up to the next
+# track.
 lassign [size_of $block u_tile0] tile_width tile_height
 set track [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer M5] getPitch]]
-set x $::env(SIDE_STRIP)
+set row_width [expr { 4 * $tile_width + 3 * $::env(TILE_CHANNEL) }]
+set x [expr { floor(($core_right + $::env(CORE_MARGIN) - $::env(SIDE_STRIP) - $row_width) / $track) * $track }]
 foreach name $tiles {
   set x [expr { ceil($x / $track - 1e-6) * $track }]
   place_macro -macro_name $name -location [list $x $core_bottom] -orientation R0
   set x [expr { $x + $tile_width + $::env(TILE_CHANNEL) }]
 }
 set hub_bottom [expr { $core_bottom + $tile_height }]
+set row_left [ord::dbu_to_microns [[[$block findInst u_tile0] getBBox] xMin]]
+set row_right [ord::dbu_to_microns [[[$block findInst u_tile3] getBBox] xMax]]
+set row_middle [expr { ($row_left + $row_right) / 2.0 }]
 
-# CHANNEL KEEP-OUTS
-# The channels between the tiles and the strips at the ends stay free of
-# cells. The hub's logic belongs above the tiles.
-set edges [list $core_left]
+# KEEP-OUTS
+# The channels between the tiles and the east end strip stay free of cells,
+# and so does a halo on the west side of tile 0. The west strip beside it
+# holds the NPU links' logic.
+set edges [list [expr { $row_left - $::env(MACRO_HALO) }]]
 foreach name $tiles {
   set box [[$block findInst $name] getBBox]
   lappend edges [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
@@ -59,15 +65,18 @@ foreach { left right } $edges {
 # QUERY STORE
 # Each bank's two macros form a mirrored pair whose pins face the crossbar
 # channel between them, and neighbouring pairs stand back to back. The store
-# sits in the middle of the hub along its north edge, the ranking macro east
-# of it facing west. Over the macros only M6 runs east to west, so the hub's
-# east-west traffic takes the channel between the store and the tiles, which
-# is the wider for it.
+# sits along the hub's north edge, the ranking macro east of it facing west.
+# Its middle lies halfway between the tile row's middle and the die's, so
+# that its longest legs to a tile and to the NPU links' ports stay within
+# about 50 um of each other. Over the macros only M6 runs east to west, so
+# the hub's east-west traffic takes the channel between the store and the
+# tiles.
 lassign [size_of $block [lindex $store_macros 0]] bank_width bank_height
 set pair_width [expr { 2 * $bank_width + $::env(CROSSBAR_CHANNEL) }]
 lassign [size_of $block [lindex $rank_macros 0]] rank_width rank_height
 set store_width [expr { 4 * $pair_width }]
-set store_left [expr { ($core_left + $core_right - $store_width - $::env(CROSSBAR_CHANNEL) - $rank_width) / 2.0 }]
+set store_middle [expr { ($row_middle + ($core_left + $core_right) / 2.0) / 2.0 }]
+set store_left [expr { $store_middle - $store_width / 2.0 }]
 set store_bottom [expr { $core_top - $::env(MACRO_HALO) - $bank_height }]
 
 set x $store_left
@@ -84,3 +93,49 @@ place_macro -macro_name [lindex $rank_macros 0] \
 foreach name [concat $tiles $store_macros $rank_macros] {
   [$block findInst $name] setPlacementStatus FIRM
 }
+
+# HUB REGIONS
+# Left to themselves, the crossbar's registers gathered in the 30 um above
+# the tile edges, and tile 3's return registers stood 100 to 180 um west of
+# it (run F2). Kept to the tiles and the store, the bank selects of all four
+# tiles and the read registers of all four banks then gathered in 75 x 25 um
+# below banks 0 and 1, pulled west by the K/V rows (run F3). Each tile's
+# return and capture registers now stay over their own tile, and each
+# bank's registers and tile h's forward register below pair h, so the
+# crossbar spreads along the store in the tiles' order.
+proc hub_region { block name box patterns } {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if { [string match $pattern $plain] } {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if { $count == 0 } {
+    error "macros.tcl: no register matches $patterns for region $name"
+  }
+  puts [format "hub region %s: %d registers in %.1f %.1f %.1f %.1f" $name $count {*}$box]
+}
+
+set tile_band_bottom [expr { $hub_bottom + $::env(MACRO_HALO) }]
+set store_band_top [expr { $store_bottom - $::env(MACRO_HALO) }]
+foreach name $tiles index {0 1 2 3} {
+  set box [[$block findInst $name] getBBox]
+  hub_region $block tile_side_$index \
+    [list [ord::dbu_to_microns [$box xMin]] $tile_band_bottom \
+      [ord::dbu_to_microns [$box xMax]] [expr { $tile_band_bottom + $::env(TILE_REGISTER_BAND) }]] \
+    [list "g_hub\\\[$index\\\].in_row*" "g_hub\\\[$index\\\].capture_row*"]
+  set left [expr { $store_left + $index * $pair_width }]
+  hub_region $block bank_side_$index \
+    [list $left [expr { $store_band_top - $::env(STORE_REGISTER_BAND) }] [expr { $left + $pair_width }] $store_band_top] \
+    [list "u_store.g_bank\\\[$index\\\].*" "g_hub\\\[$index\\\].forward_row*"]
+}
+

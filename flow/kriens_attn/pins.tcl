@@ -25,10 +25,14 @@ place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list [expr { $die_
   -force_to_die_boundary
 
 # INTERFACES
-# NPU on the west edge along the hub, APB on the north edge west of the
-# middle, scan east of it. The core reset sits with the NPU ports because
-# its raw path gates npu_in_ready and npu_out_valid within one period.
-set_io_pin_constraint -pin_names [ports_like $block {npu_* rst_n}] \
+# Both NPU links on the west edge: ingress along the west strip, beside the
+# tile row that its K/V rows go to, and egress along the hub, nearer the
+# query store that it reads. The core reset sits with the ingress ports
+# because its raw path gates npu_in_ready and npu_out_valid within one
+# period. APB on the north edge west of the middle, scan east of it.
+set_io_pin_constraint -pin_names [ports_like $block {npu_in_* rst_n}] \
+  -region left:[format "%.3f-%.3f" 2.0 $hub_bottom]
+set_io_pin_constraint -pin_names [ports_like $block {npu_out_*}] \
   -region left:[format "%.3f-%.3f" $hub_bottom [expr { $die_height - 2.0 }]]
 set_io_pin_constraint -pin_names [ports_like $block {apb_* pclk presetn}] \
   -region top:[format "%.3f-%.3f" 2.0 $middle]
