@@ -304,7 +304,9 @@ if { $gate_outputs } {
 }
 # SCAN INPUT BUFFERS
 # Where the chains are stitched after the ports got their buffers, as at the
-# top, SCAN_IN_BUFFER gives each scan input a buffer of its own.
+# top, SCAN_IN_BUFFER gives each scan input a buffer of its own. Timing
+# repair removed seven of them in run R7, leaving scan_in[16] on a flop's
+# scan input, so they are kept from repair.
 set buffer_inputs [expr { [info exists ::env(SCAN_IN_BUFFER)] && $::env(SCAN_IN_BUFFER) }]
 
 set rows {}
@@ -322,6 +324,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     lassign [scan_pin_location $port] x y
     $buffer setLocation [expr { int($x) }] [expr { int($y) }]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     set net $buffered_net
   }
   set inverted 0
