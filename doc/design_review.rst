@@ -147,3 +147,86 @@ because the top is not routed.
      - Not adopted: the value pass trails the score pass by a fixed lag
        inside the next slot, so the lag is paid once per layer.
      - Bench ``workload`` (``layer_cycles``)
+
+Top floorplan at 1.4:1
+----------------------
+
+The 1.4:1 floorplan (west strip, store along the north edge) was reviewed
+by reading, with the requirements and the specification only, before its
+first run, when its hub was 160 um deep. The reviewer worked the area and
+pin counts per edge, the Q read from the farthest bank to the farthest
+tile, the clock trunk to the farthest tile and the drop with the new pad
+count. The cases that showed a fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 15
+     - The clock plan's 240 ps to the tile's latest sink against its
+       186.5 ps mean implies at least 53.5 ps of spread inside the tile,
+       and 108.5 ps of skew in all.
+     - high
+     - The plan now takes the routed tile's own figures (run T5: mean
+       158.1 ps, skew 19.9 ps), which give 75 ps, and the top balances to
+       the measured mean.
+     - Flat clock script on the final layouts of S4 and T5
+   * - 16
+     - The sixth Q-read stage was given to a 200 um leg that missed by
+       182 ps, which distance alone cannot explain.
+     - medium
+     - The unsupported distance is gone from the specification; the stage
+       count is checked by the bench and the legs by timing.
+     - Bench ``latency`` (6 cycles); sign-off S4 setup
+   * - 17
+     - The half-period tile budget assumed every hub register within 60 um
+       of the tile, which ``qrd_`` (to the request register at the bank)
+       breaks.
+     - low
+     - Each tile port group has a budget derived from the routed top.
+     - Tile-budget check on S4 and T5
+   * - 18
+     - The named longest Q-read leg was not the longest (bank 0 to tile 3
+       is), and the traffic weighting given for the store's place does not
+       give it.
+     - low
+     - The specification names the bank 0 to tile 3 legs and gives the
+       place by the longest legs.
+     - Sign-off S4 setup
+   * - 19
+     - Seven bump rows fit on 348.6 um, not six.
+     - low
+     - None for the count: the model takes the height over the pitch,
+       rounded down, which is the count that falls on the block at any
+       offset of the SoC's array. The specification now says so. (The
+       final die, 378.5 um high, has seven rows.)
+     - Sign-off S4 ``ir``
+   * - 20
+     - The trunk of 533 um was still planned at 285 ps, for 500 um.
+     - low
+     - The plan scales the trunk to its length (560 um and 320 ps for the
+       final die).
+     - Flat clock script on S4 and T5
+   * - 21
+     - The tile die is not its core plus 1.08 um margins.
+     - low
+     - The core is snapped to the sites and rows inside the die; the
+       specification says the margins are at least 1.08 um.
+     - Floorplan check, T5
+   * - 22
+     - 1.6 times 45 um is 72 um, not 74 um.
+     - low
+     - The derivation was redone; the final depth rests on the runs.
+     - Runs F1 to F27
+
+Cases that showed no fault: the outline is 1.4:1 on the site grid; the
+channels are 10 um; the west edge holds 527 NPU ports and ``rst_n`` against
+several thousand M4 tracks and the north edge 118 APB and scan ports; every
+Q-read leg is under 410 ps by estimate against 882 ps; the clock insertion
+plan stays within 595 ps; and the ranking macro's own straps address the
+cause of the earlier drop.

@@ -517,11 +517,84 @@ Port budgets
 ~~~~~~~~~~~~
 
 Top ports are timed as the interface note gives. Every input and output of
-the tile is registered on both sides of its edge, and the hub's tile-facing
-registers lie within about 60 um of the tile's north edge, so a tile port
-budget is half the period: 455 ps of input delay on every data input and
-455 ps of output delay on every output, from the mean clock arrival at the
-tile's registers. ``rst_n`` and ``scan_en`` get the same input budget.
+the tile is registered on the tile's side close to its edge. A tile port's
+budget is the delay that the top side may take, from the mean clock arrival
+at the tile's registers, and the tile's constraints hold the rest of the
+period for the tile. The top's wires into a tile pin are buffered every few
+microns, so most groups take more than half the period on the top side.
+Each budget below is the top-side delay of its group, measured flat at the
+slow corner in func mode on the routed top (``tile-budgets`` on the final
+layouts of S4 and T5), rounded up with some margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Top side (ps)
+     - Budget (ps)
+     - Margin (ps)
+   * - ``in_``
+     - input
+     - 527.0
+     - 600
+     - 73.0
+   * - ``out_ready``
+     - input
+     - 310.4
+     - 455
+     - 144.6
+   * - ``ctl_``
+     - input
+     - 443.7
+     - 500
+     - 56.3
+   * - ``live_``
+     - input
+     - 451.9
+     - 455
+     - 3.1
+   * - ``rst_n``, ``scan_en``
+     - input
+     - 390.3
+     - 455
+     - 64.7
+   * - ``scan_in``
+     - input
+     - 548.7
+     - 600
+     - 51.3
+   * - ``qrd_``
+     - output
+     - 640.2
+     - 650
+     - 9.8
+   * - ``out_``
+     - output
+     - 601.9
+     - 600
+     - -1.9
+   * - ``ctl_``
+     - output
+     - 616.4
+     - 500
+     - -116.4
+   * - ``prob_``
+     - output
+     - 653.0
+     - 600
+     - -53.0
+   * - ``scan_out``
+     - output
+     - 604.0
+     - 600
+     - -4.0
+
+The budgets were first set from the top at global route and have not yet
+followed the routed top: four output groups need more than their budget
+(``ctl_`` about 670 ps, ``prob_`` about 700 ps, ``out_`` and ``scan_out``
+about 650 ps), which the tile's next run must take. The flat timing of both
+levels passes, since the tile's side of these paths is short.
 
 I/O environment
 ~~~~~~~~~~~~~~~

@@ -243,6 +243,47 @@ tiles.
      - 0
      - 0
      - 23,295 placed, 3,647 um2
+   * - F1 to F27
+     - kriens_attn
+     - working copies between 4576c60 and 3292730, each described in the
+       1.4:1 record
+     - global route (F26 stopped in the clock tree)
+     - +24.1 to +69.8
+     - 0
+     - +5.2 to +10.2 (FF)
+     - 1 to 1,653
+     - --
+     - --
+   * - M1, M2
+     - head_tile, kriens_attn
+     - a9087a4's bench before the plain layer went back in
+     - lock, design, bench, coverage and mutants only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants 26/30 and 17/20 (tile), 29/30 and 19/20 (top)
+   * - T5
+     - head_tile
+     - de65a86 (port budgets per group, outline by coordinates)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS
+     - +24.2 (SS)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 19,911 synthesized, 3,621 um2
+   * - R7
+     - kriens_attn
+     - 3292730 (1.4:1, hub 190 um, tile T5)
+     - GDS
+     - +49.1 (SS)
+     - 0
+     - +21.8 (SS), +5.1 (FF)
+     - 5
+     - 0
+     - 92,427 um2 design area
 
 RTL freeze
 ----------
@@ -266,3 +307,7 @@ Records of the runs that decided something:
   outline changes that removed it, the grid changes after S1 and S2, and
   the project's checks on the final layouts.
 * Top sign-off: S3, with the report's lines and figures.
+* Top at 1.4:1: F1 to F27 and R7, the hub's demand, the register regions,
+  the final route after the repairs, the three floorplans, and the overflow
+  that stayed.
+* Mutant survivors and the bench's new layer-time check: M1 and M2.

@@ -144,3 +144,57 @@ check needs the tile's passing run on the very GDS that the top reads.
    PASS  ir           2 of 2 items passed, 1603 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS head_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Run T5: per-group port budgets
+------------------------------
+
+At global route of the 1.4:1 top, the top side of several tile port
+groups took more than the half period that every port had, since the
+top's wires into a tile pin are buffered every few microns. The tile's
+constraints now give each group its own budget (600 ps for ``in_``,
+``out_`` outputs, ``prob_`` and ``scan_``, 650 ps for ``qrd_``, 500 ps for
+``ctl_``, 455 ps for the rest), and the sign-off configuration holds the
+SDC to them. A new netlist would have moved the outline, which
+``CORE_UTILIZATION`` set at RTL freeze, so the outline is now given by
+coordinates. The tile was rebuilt (commit de65a86) and signed off whole
+with ``--record``:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 1216 s
+   PASS  drc          3 of 3 items passed, 1228 s
+   PASS  ir           2 of 2 items passed, 1300 s
+   PASS  mutants      2 of 2 items passed, 1350 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS head_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T4
+     - T5
+   * - Setup slack, SS; hold slack, FF
+     - +28.6 ps; +9.2 ps
+     - +24.2 ps; +9.5 ps
+   * - Static drop, VDD and VSS
+     - 0.80%
+     - 0.85% (5.95 mV) and 0.93% (6.54 mV)
+   * - Mean clock arrival, SS; skew
+     - 186.5 ps; 10.5 ps
+     - 158.1 ps; 19.9 ps
+   * - Power on the workload
+     - 55.06 mW
+     - 54.85 mW
+   * - Cells synthesized
+     - 19,668
+     - 19,911
+   * - Mutants, all and control
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+
+The project's tile clock check on T5 reads 175.1 ps of latest arrival and
+30.5 ps of spread (T4: 197.1 ps and 21.3 ps), over its 25 ps budget: the
+tile's port registers now come first (144.6 ps at ``in_valid_q``). It is
+listed as open. The top balances its hub to T5's mean insertion.
