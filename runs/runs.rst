@@ -284,6 +284,16 @@ tiles.
      - 5
      - 0
      - 92,427 um2 design area
+   * - R8
+     - kriens_attn
+     - 033efb9, built in a second build folder
+     - GDS; sign-off's electrical check only
+     - +58.4 (SS)
+     - 0
+     - +25.5 (SS), +7.4 (FF)
+     - 13
+     - 0
+     - all 17 scan input buffers kept
 
 RTL freeze
 ----------

@@ -13,3 +13,18 @@ head_tile,setup_slack_ns,0.024227
 head_tile,synth_cells,19911
 head_tile,timed_endpoints,21284
 head_tile,wire_length_um,176895
+kriens_attn,bench_bank_latency_cycles,6
+kriens_attn,bench_layer_cycles,88764
+kriens_attn,cell_area_um2,7995.45
+kriens_attn,core_area_um2,198652
+kriens_attn,die_area_um2,200610
+kriens_attn,excepted_endpoints,1586
+kriens_attn,exceptions,12
+kriens_attn,hold_slack_ns,0.006045
+kriens_attn,max_delays_ns,10.909
+kriens_attn,period_ns,0.909
+kriens_attn,power_mw,295.984
+kriens_attn,setup_slack_ns,0.065665
+kriens_attn,synth_cells,25124
+kriens_attn,timed_endpoints,40797
+kriens_attn,wire_length_um,1.11963e+06

@@ -102,3 +102,87 @@ and 2.07% on VSS, at the ranking macro:
 
    FAIL  ir           1 of 2 items passed, 1873 s
          fail drop/VSS: 2.0719 % (at most 2), 14.5 mV at u_rank.u_ram.u_macro (330.207, 346.704)
+
+Whole run S4 on the 1.4:1 top
+-----------------------------
+
+Run S4 signed off layout R7 (commit 3292730) whole with ``--record``, with
+tile T5's views and GDS, at commit cd9421e's configuration:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 588 s
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[16]
+   PASS  slack        36 of 36 items passed, 595 s
+   PASS  ir           2 of 2 items passed, 2459 s
+   PASS  routing      5 of 5 items passed, 3052 s
+   PASS  drc          3 of 3 items passed, 5923 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL kriens_attn (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S3 (1.15:1, R6)
+     - S4 (1.4:1, R7)
+   * - Setup slack, SS; hold slack, FF
+     - +43.5 ps; +13.5 ps
+     - +65.7 ps; +6.0 ps
+   * - Static drop, VDD and VSS
+     - 2.19% and 2.14%
+     - 1.58% (11.0 mV) and 1.48% (10.3 mV), both at store macros
+   * - Power on the workload, with the four tiles at 54.85 mW each
+     - 296.0 mW
+     - 296.0 mW
+   * - Mean clock arrival of clk and pclk, SS; clock slew
+     - 408.2 ps and 156.0 ps; 27.4 ps
+     - 449.5 ps and 176.1 ps; 34.1 ps
+   * - Router violations, DRC violations
+     - 0, 0
+     - 0, 0
+   * - Coverage, lines and branches
+     - 99.8%, 99.1%
+     - 99.8%, 99.1%
+   * - Mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 29 of 30 (one set aside), 19 of 20
+   * - Die
+     - 426.668 x 371.016 um
+     - 529.956 x 378.540 um (200,610 um2)
+   * - Cells of all levels (sign-off's count), synthesized top
+     - --
+     - 104,714; 25,124
+
+The only failure is the scan input that timing repair left unbuffered; the
+flow now keeps those buffers, and R8 passed the electrical check with them
+(``runs/top_floorplan.rst``). The drop analysis took each tile's 54.85 mW
+at its M7 pins, so the 296.0 mW total includes all four tiles (219.4 mW),
+and the worst points moved from the ranking macro, which now has its own
+straps, to the store macros. Summed with the tile's own drop (T5: 0.85% and
+0.93%) each rail stays under 3%: 2.43% on VDD and 2.41% on VSS.
+
+The project's checks on S4 and T5 (``make checks CHECK_STAGE=final``):
+
+.. code-block:: text
+
+   flat func  slow setup WNS      0.0 TNS        0.0  hold worst    21.8 TNS      0.0  unannotated 0  PASS
+   flat func  fast setup WNS      0.0 TNS        0.0  hold worst     4.2 TNS      0.0  unannotated 0  PASS
+   flat shift slow setup WNS      0.0 TNS        0.0  hold worst    21.8 TNS      0.0  unannotated 0  PASS
+   flat shift fast setup WNS      0.0 TNS        0.0  hold worst     4.2 TNS      0.0  unannotated 0  PASS
+   clock gates 104, enable setup worst 145.7, hold worst 132.1
+   latest arrival      504.4 ps  limit 595.0  ok   at g_hub[1].forward_row[84]$_DFF_P_/CLK
+   earliest arrival    394.4 ps               at u_tile3/in_valid_q$_DFF_P_/CLK
+   skew                110.0 ps  limit 100.0  FAIL
+   timer's skew        236.2 ps  for information, with 27.0 uncertainty, from u_egress.held$_DFFE_PP_/CLK to u_egress.u_gate_out.u_icg/CLK
+   slvt head_tile 10.4% limit 35.0% PASS
+   slvt kriens_attn 6.6% limit 35.0% PASS
+   reset_x_tb: PASS
+   SCAN SHIFT PASS: 17 chains, 49204088 flop states and 30236 scan_out bits compared
+   tile budgets FAIL
+
+The flat timing's clock-gate check failed, as it should, on a copy of the
+constraints that derates the clock gates' setup checks thirtyfold (enable
+setup -2,060.9 ps).

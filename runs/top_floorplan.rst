@@ -242,3 +242,17 @@ The floorplan check fails on the 1.15:1 outline of R6, as it should:
 
    FAIL  top outline is 1.4:1 to the placement grid (426.668 x 371.016 um, 1.15000:1)
    FAIL  hub 182.5 um deep
+
+Run R8
+------
+
+Sign-off's electrical check on R7 failed: timing repair had removed seven
+of the 17 buffers that the stitching puts at the scan inputs, which left
+``scan_in[16]`` on the first flop of the ``pclk`` chain. The stitching now
+keeps them from repair (commit 033efb9). R8 is that flow rebuilt in a
+second build folder: all 17 buffers stayed, the final global route left 13
+tracks over the adjusted capacity, detailed routing ended with no
+violation, and the final report read setup +58.4 ps (SS) and hold +7.4 ps
+(FF). ``signoff run --only electrical`` on R8 passed every electrical item;
+its only failing item was the pending row for the fault that R8 no longer
+has. R8 has not had a whole sign-off run.

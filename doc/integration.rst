@@ -1,0 +1,337 @@
+Integration notes
+=================
+
+``kriens_attn`` is a hard block in ASAP7 of 529.956 x 378.540 um, clocked on ``clk`` at 1.1 GHz (909 ps) with an
+APB side on ``pclk`` at 10 ns. It holds four copies of the hard tile
+``head_tile`` and 33 SRAM macros, 24 of 256 words by 128 bits and 9 of
+256 words by 32 bits. It takes one supply, VDD and VSS, from bump pads on
+M9. The ports, the registers and the link protocols are given in the
+interface note, and the function, the budgets and the floorplan in the
+specification.
+
+Hand-off views
+--------------
+
+Each level's views are written into its hand-off folder from the finished
+layout and its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content and origin
+   * - ``LEVEL.gds``, ``gds_check.txt``
+     - Layout from the final stage, with fixed dates so that a rebuild gives
+       the same file, and a check of its tile and macro placements against
+       the netlists. The top's GDS holds the tile's handed-off GDS.
+   * - ``LEVEL.lef``
+     - Abstract with every occupied layer blocked whole, written in the
+       slow-corner session of the timing view
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - Timing model of the func mode, one session a corner, from the
+       constraints without the input driving cell
+   * - ``LEVEL.v``, ``LEVEL_sim.v``
+     - Netlist with supply connections, and netlist for simulation
+       without taps, fill and decap, both from the final database
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - Sign-off's parasitics of each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The level's constraints, with the mode set in the first line
+   * - ``pin_order.csv``
+     - Every signal pin in order along each edge, with its layer and place
+   * - ``signoff_inputs.txt``
+     - Check that the sign-off run read exactly the handed-off files
+   * - ``tile_budgets.csv``
+     - Tile only. Port budgets with the top-side delay and the margin
+   * - ``view_check.txt``
+     - Top only. The timing views against the routed top, port group by
+       port group at both corners, within 10 ps
+   * - ``manifest.tsv``
+     - Size, SHA-256 and commit of every file above
+
+The top's Liberty views are timed with sign-off's parasitics of their
+corner. Their arcs hold the block's own clock tree and no source latency,
+so the SoC adds only its own arrival at the clock pins. The tile's views
+are the ones that the top was built and timed with, written from the
+routed tile with the flow's own extraction. The corners are slow (SS,
+0.63 V, 100 C) and fast (FF).
+
+Placing the block
+-----------------
+
+All signal pins stand on two edges. The west edge holds 527 pins on M4,
+the NPU ingress ports and ``rst_n`` along the strip west of the tiles and
+the NPU egress ports above them along the hub. The north edge holds 119
+pins on M5, the APB ports with ``pclk`` and ``presetn`` west of the middle,
+the scan ports east of it and ``clk`` 2 um from the north-east corner. The
+top routes signals on M2 to M7, and M8 and M9 carry near-solid supply
+meshes over the whole die, so no SoC wiring may cross the block.
+
+Clock
+-----
+
+``clk`` drives a trunk to a central tap, from which balanced branches
+reach the four tile clock pins and the hub, whose sinks are brought level
+with the tiles' sinks. ``pclk`` has a plain tree from its port. The two
+clocks are asynchronous and meet only in two handshakes over two-flop
+synchronizers. The constraints bound every crossing path to one ``clk``
+period. The specification (section "Budgets") allows at most 595 ps of
+insertion and 100 ps of skew over every flop and macro clock pin of both
+levels, timed flat at the slow corner with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clk``
+     - ``pclk``
+   * - Latest arrival at a sink, flat, slow corner, 5% OCV
+     - 504.4 ps (limit 595 ps)
+     - Not judged
+   * - Skew over all sinks, flat, slow corner, 5% OCV
+     - 110.0 ps (limit 100 ps, open)
+     - Not judged
+   * - Mean arrival at the sinks, slow and fast corners
+     - 449.5 ps (SS), 295.4 ps (FF)
+     - 176.1 ps (SS), 111.4 ps (FF)
+
+The SoC balances against the mean arrival at the sinks, not against the
+port. When it builds its tree, it treats each clock pin of the block as a
+sink whose insertion is that mean arrival. The port budgets count from the
+same mean arrival, so the links then keep the budgets of the interface
+note.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Pin
+     - In the block
+   * - ``rst_n``
+     - ``clk``
+     - West edge, with ingress
+     - Two-flop synchronizer, then a local flop in each tile. The port
+       also forces ``npu_in_ready`` and ``npu_out_valid`` low.
+   * - ``presetn``
+     - ``pclk``
+     - North edge, with APB
+     - Two-flop synchronizer. The port also forces ``apb_pready`` low.
+
+Both ports are active low and asynchronous at the pin. Every flop resets
+synchronously, so both clocks must run while a reset is low. A
+synchronized reset takes effect two or three edges after its port falls
+and ends two or three edges after it rises. Each port must stay low for
+at least four ``pclk`` periods (40 ns), because a shorter pulse can leave
+the two sides of a crossing one handshake apart (specification, section
+"Clock-domain crossings"). A two-clock simulation with resets at random
+phases was clean for core resets of 22 ``clk`` cycles or more and for APB
+resets of two ``pclk`` cycles or more. The effect of each reset is given
+in the interface note, section "Resets".
+
+The constraints bound each reset pin's path to its synchronizer to one
+period of its clock, and its path to the outputs that it forces low to one
+period with the output budget included. The Liberty views carry these
+arcs, and the view check compares them with the routed layout.
+
+Supply and IR drop
+------------------
+
+The block has one supply domain, VDD and VSS, and no supply pin on its
+edges. It takes its supply from the SoC's bump array on M9, modelled as
+16 um pads, 50 um apart in each direction for each rail, with the VDD and
+VSS columns 25 um apart, on a grid centred on the die. Each pad feeds the
+M9 straps of its rail that lie under it. The drop figures below hold for
+that grid only, and other bump places need the analysis again. Inside,
+each tile takes its supply through its M7 straps, which the top's M8 mesh
+joins from above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the drop
+     - Limit
+     - Measured, VDD and VSS
+   * - Tile, from its M7 pins to its cells
+     - 1.0%
+     - 0.85% (5.95 mV) and 0.93% (6.54 mV), run T5
+   * - Top, from the feed points to the tile pins and to its own cells
+       and macros
+     - 2.0%
+     - 1.58% (11.0 mV) and 1.48% (10.3 mV), run S4
+   * - Total per rail
+     - 3.0%
+     - 2.43% and 2.41%
+
+The final outline has 7 rows and 21 columns of pads, 77 on VDD and 70 on VSS. The block draws 296 mW on the workload, 219 mW of it in the four tiles (54.85 mW each, their macros' 24 mW included) and 42 mW in the top's macros, which is about 423 mA per rail at 0.7 V, 5.5 mA a VDD pad and 6.0 mA a VSS pad. In the top's analysis each tile draws its own run's
+power through its pins, and the macros count 5 mW per 256 x 128 and 2 mW
+per 256 x 32 at full rate, an estimate rather than a figure from their
+views.
+
+Port budgets
+------------
+
+Each budget below counts from the mean clock arrival at the block's
+registers, at the slow corner. Every minimum delay is 0. The constraints
+drive every input by a regular-Vt BUFx4 and load every output with 4 fF,
+and the NPU and APB budgets hold in the shift mode too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``npu_in_data``, ``npu_in_valid``, ``npu_in_ready``
+     - ``clk``
+     - Input and output delay 455 ps
+   * - ``npu_out_data``, ``npu_out_valid``, ``npu_out_token``,
+       ``npu_out_head``, ``npu_out_ready``
+     - ``clk``
+     - Output and input delay 410 ps
+   * - ``apb_*``
+     - ``pclk``
+     - Input and output delay 4 ns
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - Half the period, 455 ps in func and 5 ns in shift
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``pclk``
+     - Half the period, 5 ns
+   * - ``rst_n``, ``presetn``
+     - None
+     - One period of the port's clock from the pin, as above
+
+The NPU and APB budgets are those of the interface note. The tile's ports
+are budgeted from the mean clock arrival at the tile's registers. The
+top-side delay of each port group is timed flat on the final top at the
+slow corner in the func mode, and the margin is the budget less that
+delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Budget (ps)
+     - Top side (ps)
+     - Margin (ps)
+   * - ``in_``
+     - input
+     - 600
+     - 527.0
+     - 73.0
+   * - ``out_ready``
+     - input
+     - 455
+     - 310.4
+     - 144.6
+   * - ``ctl_``
+     - input
+     - 500
+     - 443.7
+     - 56.3
+   * - ``live_``
+     - input
+     - 455
+     - 451.9
+     - 3.1
+   * - ``rst_n``, ``scan_en``
+     - input
+     - 455
+     - 390.3
+     - 64.7
+   * - ``scan_in``
+     - input
+     - 600
+     - 548.7
+     - 51.3
+   * - ``qrd_``
+     - output
+     - 650
+     - 640.2
+     - 9.8
+   * - ``out_``
+     - output
+     - 600
+     - 601.9
+     - -1.9
+   * - ``ctl_``
+     - output
+     - 500
+     - 616.4
+     - -116.4
+   * - ``prob_``
+     - output
+     - 600
+     - 653.0
+     - -53.0
+   * - ``scan_out``
+     - output
+     - 600
+     - 604.0
+     - -4.0
+
+``doc/tile_budgets.csv`` holds the same table as the ``tile-budgets`` check
+(``scripts/tile_budgets.tcl``) wrote it from the final layouts of S4 and
+T5. Four output groups take more than their budget on the top side; the
+tile's next run must take larger budgets for them. The flat timing of both levels
+passes, since the tile's side of these paths is short.
+
+Scan
+----
+
+The block has the modes ``func`` and ``shift``. In ``shift`` both clocks
+run at 10 ns and ``scan_en`` is 1, and in ``func`` ``scan_en`` is held
+low. Each chain holds one clock. Chains 0 to 15 run on ``clk``, each
+through two of the tiles' 32 chains and a share of the top's own flops,
+and chain 16 holds the top's flops on ``pclk``. No chain is longer than
+2,000 flops, and none ends on the first stage of a synchronizer, whose two
+stages stay together in a chain. The final chains hold 1,717 to 1,718 flops on each ``clk`` chain and 718 on the ``pclk`` chain.
+
+The chains are stitched by place in the layout, so the RTL has no chains
+and drives ``scan_out`` low. Every scan flop takes the rising edge, and
+each link runs from the QN pin of the flop before it, so a chain inverts
+its data once at every flop. Each level's chain order file gives every
+position's instance and inversion. It is written by the layout and is not
+among the handed-off files. Each scan output is ANDed with ``scan_en`` and
+reads 0 outside shift, and the stitching gives each scan input a buffer
+of its own at its port. In layout R7 timing repair had removed seven of
+those buffers, which leaves ``scan_in[16]`` on a flop's scan input; the
+flow now keeps them. The clock gates take ``scan_en`` on their test enable, so they pass
+the clock in shift. The shift test drives both clocks and compares every
+chain of the routed netlists of both levels joined, which passed for all 17 chains on the layouts of S4 and T5 (49,204,088 flop states and 30,236 scan output bits compared).
+
+Caveats
+-------
+
+* The SRAM macros have typical timing views only, which every corner uses
+  with a 10% derate either way. Every figure that rests on a macro arc is
+  therefore an estimate.
+* The kit gives the SRAM macros as abstracts without layout, so their
+  cells in both GDS files are empty. The block's DRC and LVS have seen
+  only the abstracts, and the SoC's merge must supply the macros' layout.
+* The tile's views rest on the flow's own extraction. For the top's ports
+  that extraction moved figures by up to 30 ps against sign-off's, and
+  only the top's views are checked against their layout.
+* The views cover the func mode. Shift timing at the boundary comes from
+  the shift constraints alone.
+* The handed-off constraints read the sign-off command's own file for the
+  mean clock arrival (``at_mean_arrival``). They cannot be read outside
+  that installation as they stand.
+
+Not signed off
+--------------
+
+The tile is signed off: SIGNOFF PASS in run T5. The top is not: its whole
+run S4 on layout R7 passed 28 checks and failed the electrical check on
+``scan_in[16]``, which reaches a flop's scan input with no buffer; the flow
+now keeps that buffer (run R8 passed the electrical check), but no whole
+run has signed a rebuilt top off. The project's own checks leave three
+misses on the final layouts, each in ``signoff/pending``: the flat clock
+skew (110.0 ps against 100 ps), the tile's own clock spread (30.5 ps
+against 25 ps), and four tile output budgets that the routed top exceeds.
+The top started detailed routing with 5 tracks of global-route overflow.
