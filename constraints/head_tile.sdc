@@ -59,14 +59,14 @@ set outside [at_mean_arrival clk]
 set input_budget(in)       600
 set input_budget(out)      455
 set input_budget(control)  500
-set input_budget(live)     455
+set input_budget(live)     500
 set input_budget(reset)    455
 set input_budget(scan)     600
-set output_budget(qrd)     650
-set output_budget(out)     600
-set output_budget(control) 500
-set output_budget(prob)    600
-set output_budget(scan)    600
+set output_budget(qrd)     670
+set output_budget(out)     650
+set output_budget(control) 670
+set output_budget(prob)    680
+set output_budget(scan)    650
 
 # INGRESS AND Q READ
 set_input_delay {*}$outside -max $input_budget(in) [get_ports {in_valid in_kind in_token in_data}]

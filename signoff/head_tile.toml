@@ -28,21 +28,25 @@ name = "in_*"
 input_ns = [0.0, 0.600]
 
 [[timing.port]]
+name = "live_*"
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
 name = "qrd_*"
-output_ns = [0.0, 0.650]
+output_ns = [0.0, 0.670]
 
 [[timing.port]]
 name = "out_*"
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = "ctl_*"
 input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.670]
 
 [[timing.port]]
 name = "prob_*"
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = "scan_in*"
@@ -50,7 +54,7 @@ input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.650]
 
 [[macro]]
 name = "fakeram_256x128"

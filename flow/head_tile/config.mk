@@ -68,8 +68,11 @@ export SKIP_REPORT_METRICS   = 1
 # SLVT buffers make the tree about a third faster than the RVT cells that the
 # tree builder picks by itself. It hangs each SRAM on a leaf of the register
 # tree by itself, balanced to the flops. Timing is repaired once the
-# constraints are read again with the tree in place.
-export CTS_ARGS               = -max_skew 20 -buf_list "$(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)"
+# constraints are read again with the tree in place. With a skew limit of
+# 20 ps the gated branches came up to 17 ps after the tile's mean and the
+# port registers first, 29.9 ps apart once routed (run T5); with 10 ps they
+# came 21.2 ps apart, for 23 ps more insertion (run E1).
+export CTS_ARGS               = -max_skew 10 -buf_list "$(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/../common/cts_repair.tcl
 
