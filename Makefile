@@ -76,8 +76,10 @@ ROUTE_INPUTS_head_tile := tools/route_repair.tcl flow/common/report_timing.tcl
 FINAL_INPUTS_head_tile := flow/common/report_final.tcl flow/common/image.tcl scripts/gds_stamp.py
 
 CTS_INPUTS_kriens_attn   := flow/kriens_attn/clock_trunk.tcl flow/kriens_attn/clock_balance.tcl \
-                            flow/common/cts_repair.tcl flow/common/report_timing.tcl
-GRT_INPUTS_kriens_attn   := flow/common/report_timing.tcl flow/kriens_attn/global_route_final.tcl
+                            flow/kriens_attn/clock_branches.tcl flow/common/cts_repair.tcl \
+                            flow/common/report_timing.tcl
+GRT_INPUTS_kriens_attn   := flow/common/report_timing.tcl flow/kriens_attn/global_route_final.tcl \
+                            flow/kriens_attn/clock_rebalance.tcl flow/kriens_attn/clock_branches.tcl
 ROUTE_INPUTS_kriens_attn := tools/route_repair.tcl flow/common/report_timing.tcl
 FINAL_INPUTS_kriens_attn := flow/common/report_final.tcl flow/common/image.tcl scripts/gds_stamp.py \
                             $(BUILD)/head_tile/final/head_tile.gds

@@ -213,12 +213,21 @@ branches and each clock gate, and the whole ``pclk`` tree.
 
 ``clock_balance.tcl`` then brings the hub level with the tiles' sinks,
 whose mean arrival is that at the tile clock pins plus the tile's own mean
-insertion, set in the flow to the routed tile's 158.1 ps (run T5). Each quarter
-tap and each clock gate is measured by the mean arrival at its sinks,
-nominal at the slow corner. While any is more than 10 ps late, both tile
-branches get a delay buffer. Each that is more than 5 ps early then gets
-delay buffers ahead of it, and the step fails if any stays more than
-20 ps off.
+insertion from its clock pin, set in the flow to sign-off's figure for the
+tile of run T6, 182.9 ps (the flat timing of run R9 gave 183.0 ps from the
+tile's first clock buffer). Each quarter tap and each clock gate is measured by the mean
+arrival at its sinks, nominal at the slow corner. While any is more than
+10 ps late, both tile branches get a delay buffer. Each that is more than
+5 ps early then gets delay buffers ahead of it, and the step fails if any
+stays more than 20 ps off. The procedures are in ``clock_branches.tcl``.
+
+On placement estimates the branches stood within 10 ps, but once routed
+they spread from 13 ps early to 18 ps late (run R8), since the trunk's M6
+and M7 wires came faster than estimated and each gated branch moved by its
+own wires. ``clock_rebalance.tcl`` therefore routes the design globally
+before the global-route stage, balances the branches again on those wires
+(each round's new nets routed incrementally), and the stage's own route and
+repairs follow on the balanced tree.
 
 Tile
 ----

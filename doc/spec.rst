@@ -484,18 +484,26 @@ tap, and 210 um to the pin.
      - 588 ps
 
 The trunk figure scales the first plan's 285 ps for 500 um. In the routed
-tile (run T5) sign-off gives a mean clock arrival of 158.1 ps and a skew of
-19.9 ps at its sinks, against a budget of 25 ps. Skew is then planned as that spread, 10
-ps between the four tile clock pins, and about 45 ps that OCV takes on the
-unshared branches below the central tap, 75 ps in all. The trunk and branches run
+tile of run T6 sign-off gives a mean clock arrival of 182.9 ps and a skew of
+7.8 ps at its port registers; the project's tile clock check, which takes
+the latest late arrival less the earliest early one over every sink, is
+budgeted at 25 ps. Skew is then planned as that spread, 10 ps between the
+four tile clock pins, and about 45 ps that OCV takes on the unshared
+branches below the central tap, 80 ps in all. Early arrivals are timed with
+the libraries' smallest pin capacitances, so at about 450 ps of insertion
+the early analysis alone comes some 20 ps ahead of the late one at the same
+pin: the 100 ps limit leaves little beyond that. The trunk and branches run
 on M6 and M7 with double width and spacing. The top's own flops and macros
-are balanced to
-the tile sinks' mean: each quarter of the hub and each clock gate's
-registers are brought to the mean arrival at the tile pins plus the tile's
-own mean insertion, 158.1 ps at the slow corner, by delay buffers ahead of
-that branch. A clock gate hangs on a branch of its own from the central
-tap, not on a quarter's tree, since its registers would otherwise come a
-whole tree's depth late.
+are balanced to the tile sinks' mean: each quarter of the hub and each clock
+gate's registers are brought to the mean arrival at the tile pins plus the
+tile's own mean insertion from its clock pin, by delay buffers ahead of
+that branch. The tile's insertion is sign-off's mean clock arrival of the
+tile alone, which the flat timing matches: in run R9 the T6 tile's sinks
+came 183.0 ps after its first clock buffer, against 182.9 ps from sign-off. The hub is balanced once on placement estimates after the tree is built and again
+on the first global route, since routing moved the branches by up to 15 ps
+against the estimates (run R8). A clock gate hangs on a branch of its own
+from the central tap, not on a quarter's tree, since its registers would
+otherwise come a whole tree's depth late.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -552,8 +560,8 @@ layouts of S4 and T5), rounded up with some margin:
    * - ``live_``
      - input
      - 451.9
-     - 455
-     - 3.1
+     - 500
+     - 48.1
    * - ``rst_n``, ``scan_en``
      - input
      - 390.3
@@ -567,34 +575,38 @@ layouts of S4 and T5), rounded up with some margin:
    * - ``qrd_``
      - output
      - 640.2
-     - 650
-     - 9.8
+     - 670
+     - 29.8
    * - ``out_``
      - output
      - 601.9
-     - 600
-     - -1.9
+     - 650
+     - 48.1
    * - ``ctl_``
      - output
      - 616.4
-     - 500
-     - -116.4
+     - 670
+     - 53.6
    * - ``prob_``
      - output
      - 653.0
-     - 600
-     - -53.0
+     - 680
+     - 27.0
    * - ``scan_out``
      - output
      - 604.0
-     - 600
-     - -4.0
+     - 650
+     - 46.0
 
-The budgets were first set from the top at global route and have not yet
-followed the routed top: four output groups need more than their budget
-(``ctl_`` about 670 ps, ``prob_`` about 700 ps, ``out_`` and ``scan_out``
-about 650 ps), which the tile's next run must take. The flat timing of both
-levels passes, since the tile's side of these paths is short.
+The budgets were first set from the top at global route. On the routed top
+four output groups took more than those first budgets (``ctl_`` 616.4 ps
+against 500, ``prob_`` 653.0 against 600, ``scan_out`` 604.0 and ``out_``
+601.9 against 600), so each output group and ``live_`` now has its measured
+figure with at least 27 ps of margin. In T5 the tile's own side of these
+paths, from the mean clock arrival to the pin, is at most 204.6 ps for
+``prob_`` and 210.3 ps for ``ctl_``; with the 27 ps setup uncertainty that
+leaves 677.4 and 671.7 ps of the period, so the budget of 680 ps asks the
+tile's timing repair for about 3 ps on the ``prob_`` outputs.
 
 I/O environment
 ~~~~~~~~~~~~~~~

@@ -116,14 +116,19 @@ export CLOCK_DELAY_BUFFER      = BUFx2_ASAP7_75t_SL
 export CLOCK_BALANCE_TOLERANCE = 10
 
 # Mean clock arrival at the tile's sinks from its clock pin, slow corner,
-# from the tile's routed layout (run T5: 158.1 ps).
-export TILE_CLOCK_INSERTION    = 158.1
+# from the tile's sign-off (run T6: 182.9 ps). In the flat timing of run R9
+# the tile's sinks came 183.0 ps after its first clock buffer; with 168.5 ps
+# set there, the hub's sinks came 23 ps before the tiles'.
+export TILE_CLOCK_INSERTION    = 182.9
 
 # Hold inside a tile reads 4 to 6 ps worse in flat timing than in the tile's
 # own view, and the tile keeps that margin. The top keeps its own.
 export HOLD_SLACK_MARGIN       = 5
 
 # ROUTING
+# The hub's clock branches are balanced again on a first global route
+# (clock_rebalance.tcl) before the stage's own route and repairs.
+export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/clock_rebalance.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_final.tcl
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/route_repair.tcl
 export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
