@@ -294,6 +294,66 @@ tiles.
      - 13
      - 0
      - all 17 scan input buffers kept
+   * - E1
+     - head_tile
+     - a3dfc16 with the new budgets (``out_`` and ``scan_out`` 630, ``ctl_`` 650) and a 10 ps tree limit, own build folder
+     - GDS
+     - +14.5 (SS)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - sinks spread 21.2 ps (flow parasitics)
+   * - T6
+     - head_tile
+     - e0b991e
+     - GDS; sign-off's clocks check only
+     - +17.6 (SS)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - mean clock arrival 182.9 ps, tile clock check 23.4 ps
+   * - E2
+     - kriens_attn
+     - a3dfc16 with the hub balanced again on the first global route, tile rebuilt from a3dfc16, own build folder
+     - GDS
+     - +55.1 (SS)
+     - 0
+     - +21.1 (SS), +7.5 (FF)
+     - 4
+     - 0
+     - flat clock skew 100.5 ps (flow parasitics)
+   * - R9
+     - kriens_attn
+     - 9041c42's flow with 168.5 ps of tile insertion, tile T6
+     - GDS
+     - +7.4 (SS)
+     - 0
+     - +24.6 (SS), +8.0 (FF)
+     - 9
+     - 0
+     - flat clock skew 106.6 ps, hub 23 ps early (flow parasitics)
+   * - R10
+     - kriens_attn
+     - 979e188 (182.9 ps of tile insertion), tile T6
+     - GDS; sign-off's parasitics check only
+     - +17.8 (SS)
+     - 0
+     - +24.4 (SS), +8.9 (FF)
+     - 15
+     - 0
+     - flat clock skew 95.1 ps (sign-off's parasitics)
+   * - R11
+     - kriens_attn
+     - 979e188 with the tiles' capture and ranking registers kept over their tiles, own build folder
+     - GDS
+     - +2.4 (SS)
+     - 0
+     - +24.8 (SS), +6.2 (FF)
+     - 34
+     - 0
+     - dropped: ``out_`` 743.1 ps, ``prob_`` 778.1 ps on the top side
 
 RTL freeze
 ----------
@@ -321,3 +381,6 @@ Records of the runs that decided something:
   the final route after the repairs, the three floorplans, and the overflow
   that stayed.
 * Mutant survivors and the bench's new layer-time check: M1 and M2.
+* Clock closure and tile budgets: E1, T6, E2 and R9 to R11, the tile's tree
+  limit, the hub's balance on the first global route and the tile's
+  insertion, in the record "Clock closure and tile budgets".
