@@ -1,0 +1,35 @@
+Pin order
+=========
+
+``pin_order_head_tile.csv`` and ``pin_order_kriens_attn.csv`` list each
+level's signal ports in order along each edge, with direction, layer and
+the pin's centre in microns from the level's lower-left corner. They are
+generated files: ``scripts/pin_order.py`` wrote them into the hand-off
+folder from the final layouts of the release run of version 1.0 (``make
+signoff`` from a clean clone of commit 979e188; tile layout T6, top layout
+R10), and these are unedited copies. ``make handoff`` writes them again
+from any later final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Ports
+     - Layer
+   * - ``head_tile``
+     - North
+     - 653
+     - M5 (order from west to east)
+   * - ``kriens_attn``
+     - West
+     - 527
+     - M4 (order from south to north)
+   * - ``kriens_attn``
+     - North
+     - 119
+     - M5 (order from west to east)
+
+Supply pins are not listed: the tile's VDD and VSS pins are its M7 straps,
+and the top takes its supply from the SoC's bumps on M9 (integration
+notes, section "Supply and IR drop").
