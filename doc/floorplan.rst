@@ -14,7 +14,7 @@ reads the store.
    :width: 600
    :alt: Routed top level, store along the north edge, tiles along the south
 
-   The routed top of run R7, north up. The west strip under the hub holds
+   The routed top of release 1.0 (layout R10), north up. The west strip under the hub holds
    no cells: the placer keeps the NPU links' logic in the hub, nearer the
    store.
 
@@ -34,7 +34,8 @@ to F27 tried depths of 160, 175, 190 and 200 um with several placements;
 the overflow left after the final global route fell from 44 tracks at
 160 um to 1 to 8 at 190 um, and the hub is built 190.1 um deep. No trial
 reached a route with no overflow, so detailed routing started from 5 tracks
-over the adjusted capacity, with unused tracks on every such edge.
+over the adjusted capacity in R7 and from 15 in the release layout R10,
+with unused tracks on every such edge.
 
 The die keeps a 1.4:1 shape on the placement grid (0.054 um sites,
 0.27 um rows, 1.08 um core margins), so the hub sets the height and the
@@ -236,7 +237,7 @@ Tile
    :width: 300
    :alt: Routed tile, key macros west, value macros east, score pair south
 
-   The routed tile of run T5, north up.
+   The routed tile of release 1.0 (layout T6), north up.
 
 All four copies share one outline of 96.667 x 187.394 um (18,115 um2)
 with a core of 94.50 x 185.22 um, set at RTL freeze by 53% starting
@@ -270,12 +271,14 @@ Figures
    * - Crossbar channels
      - 24 um
    * - Top cells, placed
-     - 48,743 at placement, 5,987 um2, about 6% of the hub and strip before the repairs after routing
+     - 48,796 at placement and 62,096 once routed and repaired (release layout R10)
    * - Global route overflow, detailed route violations
-     - 5 tracks over the adjusted capacity, 0 violations
+     - 15 tracks over the adjusted capacity, 0 violations (R10)
    * - Clock trunk
      - 4 stages over 342.7 um, branch strip at y 240.0 um
    * - Clock balance
-     - 152 delay buffers, hub branches -11.6 to +4.6 ps off the tile sinks' mean of 443.6 ps
+     - 92 delay buffers after the tree and 28 on the first global route,
+       hub branches -11.3 to +4.8 ps off the tile sinks' mean of 449.1 ps
+       on that route (R10); flat skew 95.1 ps once signed off
    * - Tile cells, placed
-     - 23,839 at placement, with taps
+     - 23,265 at placement and 23,002 once routed, with taps (T6)

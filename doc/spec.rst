@@ -532,81 +532,103 @@ period for the tile. The top's wires into a tile pin are buffered every few
 microns, so most groups take more than half the period on the top side.
 Each budget below is the top-side delay of its group, measured flat at the
 slow corner in func mode on the routed top (``tile-budgets`` on the final
-layouts of S4 and T5), rounded up with some margin:
+layouts of S4 and T5), rounded up with at least 27 ps of margin where that
+figure exceeded the first budget. The last two columns give the same
+measurement on the layouts of the release run (tile T6, top R10):
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Direction
-     - Top side (ps)
+     - Top side, S4 (ps)
      - Budget (ps)
-     - Margin (ps)
+     - Top side, release (ps)
+     - Margin, release (ps)
    * - ``in_``
      - input
      - 527.0
      - 600
-     - 73.0
+     - 449.6
+     - 150.4
    * - ``out_ready``
      - input
      - 310.4
      - 455
-     - 144.6
+     - 392.7
+     - 62.3
    * - ``ctl_``
      - input
      - 443.7
      - 500
-     - 56.3
+     - 363.4
+     - 136.6
    * - ``live_``
      - input
      - 451.9
      - 500
-     - 48.1
+     - 466.0
+     - 34.0
    * - ``rst_n``, ``scan_en``
      - input
      - 390.3
      - 455
-     - 64.7
+     - 397.6
+     - 57.4
    * - ``scan_in``
      - input
      - 548.7
      - 600
-     - 51.3
+     - 508.9
+     - 91.1
    * - ``qrd_``
      - output
      - 640.2
      - 670
-     - 29.8
+     - 653.6
+     - 16.4
    * - ``out_``
      - output
      - 601.9
      - 650
-     - 48.1
+     - 726.7
+     - -76.7
    * - ``ctl_``
      - output
      - 616.4
      - 670
-     - 53.6
+     - 598.1
+     - 71.9
    * - ``prob_``
      - output
      - 653.0
      - 680
-     - 27.0
+     - 711.7
+     - -31.7
    * - ``scan_out``
      - output
      - 604.0
      - 650
-     - 46.0
+     - 613.1
+     - 36.9
 
 The budgets were first set from the top at global route. On the routed top
-four output groups took more than those first budgets (``ctl_`` 616.4 ps
+R7 four output groups took more than those first budgets (``ctl_`` 616.4 ps
 against 500, ``prob_`` 653.0 against 600, ``scan_out`` 604.0 and ``out_``
-601.9 against 600), so each output group and ``live_`` now has its measured
-figure with at least 27 ps of margin. In T5 the tile's own side of these
-paths, from the mean clock arrival to the pin, is at most 204.6 ps for
-``prob_`` and 210.3 ps for ``ctl_``; with the 27 ps setup uncertainty that
-leaves 677.4 and 671.7 ps of the period, so the budget of 680 ps asks the
-tile's timing repair for about 3 ps on the ``prob_`` outputs.
+601.9 against 600), so each output group and ``live_`` got its measured
+figure with margin. In T5 the tile's own side of these paths, from the mean
+clock arrival to the pin, was at most 204.6 ps for ``prob_`` and 210.3 ps
+for ``ctl_``; with the 27 ps setup uncertainty that leaves 677.4 and 671.7
+ps of the period, so 680 ps on ``prob_`` asked the tile's repair for about
+3 ps, which T6 gave.
+
+On the release layouts two groups still take more than their budget:
+``out_`` and ``prob_``. Their capture registers in the top,
+``capture_token`` and ``prob_token_q``, sit beside the logic that they
+feed, the store's write port and the ranking macro's inputs, about 200 um
+from the farthest tile's pins, and timing repair buffered those wires at
+about 3 ps/um. The flat timing meets setup on them (+20.5 ps). These two
+budgets are open.
 
 I/O environment
 ~~~~~~~~~~~~~~~
