@@ -173,9 +173,10 @@ count. The cases that showed a fault:
        and 108.5 ps of skew in all.
      - high
      - The plan now takes the routed tile's own figures (run T5: mean
-       158.1 ps, skew 19.9 ps), which give 75 ps, and the top balances to
-       the measured mean.
-     - Flat clock script on the final layouts of S4 and T5
+       158.1 ps, skew 19.9 ps; release run T7: mean 182.9 ps), and the top
+       balances to the measured mean, again on its first global route.
+     - Flat clock script on the final layouts of S4 and T5 (110.0 ps, over
+       the limit) and of the release run (95.1 ps)
    * - 16
      - The sixth Q-read stage was given to a 200 um leg that missed by
        182 ps, which distance alone cannot explain.
