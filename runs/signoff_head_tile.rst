@@ -198,3 +198,26 @@ The project's tile clock check on T5 reads 175.1 ps of latest arrival and
 30.5 ps of spread (T4: 197.1 ps and 21.3 ps), over its 25 ps budget: the
 tile's port registers now come first (144.6 ps at ``in_valid_q``). It is
 listed as open. The top balances its hub to T5's mean insertion.
+
+Release run T7
+--------------
+
+The release run (``make signoff`` from a clean clone of commit 979e188)
+rebuilt the tile to layout T6, whose tree is built to a 10 ps skew limit
+and whose output budgets follow the routed top, and signed it off whole
+with ``--record``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 152 s
+   PASS  clocks       10 of 10 items passed, 501 s
+   PASS  drc          3 of 3 items passed, 866 s
+   PASS  ir           2 of 2 items passed, 969 s
+   PASS  mutants      2 of 2 items passed, 978 s
+   SIGNOFF PASS head_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +25.9 ps (SS), hold +8.2 ps (FF), static drop 0.80% and 0.69%,
+54.86 mW, mean clock arrival 182.9 ps; the project's tile clock check
+reads 23.4 ps of spread and 192.8 ps latest. ``signoff run
+signoff/head_tile.toml --release`` on the same build then passed its 29
+checks, the record check among them.

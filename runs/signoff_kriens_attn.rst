@@ -186,3 +186,15 @@ The project's checks on S4 and T5 (``make checks CHECK_STAGE=final``):
 The flat timing's clock-gate check failed, as it should, on a copy of the
 constraints that derates the clock gates' setup checks thirtyfold (enable
 setup -2,060.9 ps).
+
+Release run S5
+--------------
+
+The release run signed off layout R10, built from commit 979e188 with the
+hub balanced again on the first global route and the tile T6 beneath it,
+whole with ``--record``: SIGNOFF PASS, 29 checks (the excerpt and figures
+are in the record "Release 1.0"). Setup +20.5 ps (SS) on tile 3's
+``out_token[2]`` to ``capture_token[26]``, hold +8.4 ps (FF), static drop
+1.58% and 1.48% with all four tiles at 54.86 mW, DRC clean in 4,783 s of
+the run's 4,794. The electrical check that S4 failed passes: all 17 scan
+input buffers stand.
