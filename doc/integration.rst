@@ -56,6 +56,67 @@ are the ones that the top was built and timed with, written from the
 routed tile with the flow's own extraction. The corners are slow (SS,
 0.63 V, 100 C) and fast (FF).
 
+The view check (``view_check.txt``, ``scripts/compare_views.py``) compares
+the top's Liberty views with the routed top, timed with sign-off's
+parasitics, for every port group at both corners. In the release run no
+row differed by more than its 10 ps tolerance: the largest difference was
+7.8 ps, on the hold of one APB input, and every other within 1 ps. The
+check was seen failing on a view with one arc moved by 40 ps. Each figure
+below is the group's worst figure in the view and in the routed top, in ps
+(for outputs, the latest and earliest arrival from the clock edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Slow, view / routed
+     - Fast, view / routed
+   * - ``apb_`` (``pclk``)
+     - setup
+     - 1083.7 / 1082.9
+     - 529.3 / 528.9
+   * - ``apb_`` (``pclk``)
+     - hold
+     - 13.5 / 13.4
+     - 20.6 / 20.6
+   * - ``npu_in_``
+     - setup
+     - -150.9 / -151.0
+     - -134.8 / -134.8
+   * - ``npu_in_``
+     - hold
+     - 358.1 / 358.1
+     - 245.4 / 245.4
+   * - ``npu_out_ready``
+     - setup
+     - -169.5 / -169.6
+     - -155.7 / -155.7
+   * - ``npu_out_ready``
+     - hold
+     - 284.4 / 284.4
+     - 222.8 / 222.8
+   * - ``npu_out_`` outputs
+     - late arrival
+     - 772.5 / 771.9
+     - 467.6 / 467.2
+   * - ``npu_out_`` outputs
+     - early arrival
+     - 547.8 / 548.0
+     - 350.0 / 350.3
+   * - ``scan_in[15:0]``
+     - setup
+     - -166.3 / -166.3
+     - -134.8 / -134.8
+   * - ``scan_in[15:0]``
+     - hold
+     - 336.1 / 336.1
+     - 238.4 / 238.4
+   * - ``rst_n``
+     - max_delay
+     - 611.2 / 610.9
+     - 509.8 / 509.7
+
 Placing the block
 -----------------
 
@@ -86,14 +147,14 @@ levels, timed flat at the slow corner with 5% OCV.
      - ``clk``
      - ``pclk``
    * - Latest arrival at a sink, flat, slow corner, 5% OCV
-     - 504.4 ps (limit 595 ps)
+     - 481.8 ps (limit 595 ps)
      - Not judged
    * - Skew over all sinks, flat, slow corner, 5% OCV
-     - 110.0 ps (limit 100 ps, open)
+     - 95.1 ps (limit 100 ps)
      - Not judged
    * - Mean arrival at the sinks, slow and fast corners
-     - 449.5 ps (SS), 295.4 ps (FF)
-     - 176.1 ps (SS), 111.4 ps (FF)
+     - 433.7 ps (SS), 284.6 ps (FF)
+     - 169.2 ps (SS), 106.7 ps (FF)
 
 The SoC balances against the mean arrival at the sinks, not against the
 port. When it builds its tree, it treats each clock pin of the block as a
@@ -157,16 +218,16 @@ joins from above.
      - Measured, VDD and VSS
    * - Tile, from its M7 pins to its cells
      - 1.0%
-     - 0.85% (5.95 mV) and 0.93% (6.54 mV), run T5
+     - 0.80% (5.63 mV) and 0.69% (4.83 mV), release run
    * - Top, from the feed points to the tile pins and to its own cells
        and macros
      - 2.0%
-     - 1.58% (11.0 mV) and 1.48% (10.3 mV), run S4
+     - 1.58% (11.0 mV) and 1.48% (10.3 mV), release run
    * - Total per rail
      - 3.0%
-     - 2.43% and 2.41%
+     - 2.38% and 2.17%
 
-The final outline has 7 rows and 21 columns of pads, 77 on VDD and 70 on VSS. The block draws 296 mW on the workload, 219 mW of it in the four tiles (54.85 mW each, their macros' 24 mW included) and 42 mW in the top's macros, which is about 423 mA per rail at 0.7 V, 5.5 mA a VDD pad and 6.0 mA a VSS pad. In the top's analysis each tile draws its own run's
+The final outline has 7 rows and 21 columns of pads, 77 on VDD and 70 on VSS. The block draws 296.2 mW on the workload, 219.4 mW of it in the four tiles (54.86 mW each, their macros' 24 mW included) and 42 mW in the top's macros, which is about 423 mA per rail at 0.7 V, 5.5 mA a VDD pad and 6.0 mA a VSS pad. In the top's analysis each tile draws its own run's
 power through its pins, and the macros count 5 mW per 256 x 128 and 2 mW
 per 256 x 32 at full rate, an estimate rather than a figure from their
 views.
@@ -209,7 +270,7 @@ The NPU and APB budgets are those of the interface note. The tile's ports
 are budgeted from the mean clock arrival at the tile's registers. The
 top-side delay of each port group is timed flat on the final top at the
 slow corner in the func mode, and the margin is the budget less that
-delay.
+delay. The figures are those of the release run (tile T6, top R10).
 
 .. list-table::
    :header-rows: 1
@@ -222,64 +283,69 @@ delay.
    * - ``in_``
      - input
      - 600
-     - 527.0
-     - 73.0
+     - 449.6
+     - 150.4
    * - ``out_ready``
      - input
      - 455
-     - 310.4
-     - 144.6
+     - 392.7
+     - 62.3
    * - ``ctl_``
      - input
      - 500
-     - 443.7
-     - 56.3
+     - 363.4
+     - 136.6
    * - ``live_``
      - input
-     - 455
-     - 451.9
-     - 3.1
+     - 500
+     - 466.0
+     - 34.0
    * - ``rst_n``, ``scan_en``
      - input
      - 455
-     - 390.3
-     - 64.7
+     - 397.6
+     - 57.4
    * - ``scan_in``
      - input
      - 600
-     - 548.7
-     - 51.3
+     - 508.9
+     - 91.1
    * - ``qrd_``
      - output
-     - 650
-     - 640.2
-     - 9.8
+     - 670
+     - 653.6
+     - 16.4
    * - ``out_``
      - output
-     - 600
-     - 601.9
-     - -1.9
+     - 650
+     - 726.7
+     - -76.7
    * - ``ctl_``
      - output
-     - 500
-     - 616.4
-     - -116.4
+     - 670
+     - 598.1
+     - 71.9
    * - ``prob_``
      - output
-     - 600
-     - 653.0
-     - -53.0
+     - 680
+     - 711.7
+     - -31.7
    * - ``scan_out``
      - output
-     - 600
-     - 604.0
-     - -4.0
+     - 650
+     - 613.1
+     - 36.9
 
 ``doc/tile_budgets.csv`` holds the same table as the ``tile-budgets`` check
-(``scripts/tile_budgets.tcl``) wrote it from the final layouts of S4 and
-T5. Four output groups take more than their budget on the top side; the
-tile's next run must take larger budgets for them. The flat timing of both levels
-passes, since the tile's side of these paths is short.
+(``scripts/tile_budgets.tcl``) wrote it in the release run. Two output
+groups take more than their budget on the top side, ``out_`` by 76.7 ps and
+``prob_`` by 31.7 ps: their capture registers in the top sit beside the
+store's write port and the ranking macro, about 200 um from the farthest
+tile's pins (specification, section "Port budgets"). The flat timing of
+both levels meets setup on these paths (+20.5 ps at the worst), so the
+block works as built, but a tile rebuilt alone must keep its side of these
+outputs within the 259 and 229 ps that the budgets leave it, or the top's
+slack shrinks by the difference.
 
 Scan
 ----
@@ -299,11 +365,10 @@ its data once at every flop. Each level's chain order file gives every
 position's instance and inversion. It is written by the layout and is not
 among the handed-off files. Each scan output is ANDed with ``scan_en`` and
 reads 0 outside shift, and the stitching gives each scan input a buffer
-of its own at its port. In layout R7 timing repair had removed seven of
-those buffers, which leaves ``scan_in[16]`` on a flop's scan input; the
-flow now keeps them. The clock gates take ``scan_en`` on their test enable, so they pass
+of its own at its port, which timing repair keeps (all 17 in the release
+layout). The clock gates take ``scan_en`` on their test enable, so they pass
 the clock in shift. The shift test drives both clocks and compares every
-chain of the routed netlists of both levels joined, which passed for all 17 chains on the layouts of S4 and T5 (49,204,088 flop states and 30,236 scan output bits compared).
+chain of the routed netlists of both levels joined, which passed for all 17 chains on the release layouts (49,204,088 flop states and 30,236 scan output bits compared).
 
 Caveats
 -------
@@ -326,12 +391,11 @@ Caveats
 Not signed off
 --------------
 
-The tile is signed off: SIGNOFF PASS in run T5. The top is not: its whole
-run S4 on layout R7 passed 28 checks and failed the electrical check on
-``scan_in[16]``, which reaches a flop's scan input with no buffer; the flow
-now keeps that buffer (run R8 passed the electrical check), but no whole
-run has signed a rebuilt top off. The project's own checks leave three
-misses on the final layouts, each in ``signoff/pending``: the flat clock
-skew (110.0 ps against 100 ps), the tile's own clock spread (30.5 ps
-against 25 ps), and four tile output budgets that the routed top exceeds.
-The top started detailed routing with 5 tracks of global-route overflow.
+Both levels are signed off: SIGNOFF PASS for the tile and for the top in
+the release run (``make signoff`` from a clean clone of commit 979e188).
+The project's own checks pass on those layouts but one: two tile output
+budgets that the routed top exceeds (section "Port budgets"), listed in
+``signoff/pending``. Global routing of the top never reached zero overflow:
+the release layout started detailed routing with 15 tracks over the
+adjusted capacity, and detailed routing ended with no violation. The
+``--release`` runs of the sign-off command fail while a pending row stands.

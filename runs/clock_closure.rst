@@ -171,5 +171,9 @@ band of hub registers over its tile (43 more registers a band), on R10's
 commit in a build folder of its own. It did not help: ``out_`` still took
 743.1 ps and ``prob_`` 778.1 ps on the flow's parasitics, ``rst_n``
 546.3 ps against 455, the flow's setup slack fell to +2.4 ps, and the final
-global route left 34 tracks of overflow. The change was dropped, and the
-two budgets stay open in ``signoff/pending``.
+global route left 34 tracks of overflow. In R11 ``capture_token[26]``
+stood over tile 3 at (428.5, 204.7) um, about 73 um from its tile pin, yet
+the group's figure did not fall, so the wire to that register is not the
+whole cause there; the paths through those pins in R11 were not traced
+further. The change was dropped, and the two budgets stay open in
+``signoff/pending``.
