@@ -354,6 +354,26 @@ tiles.
      - 34
      - 0
      - dropped: ``out_`` 743.1 ps, ``prob_`` 778.1 ps on the top side
+   * - T7
+     - head_tile
+     - 979e188, release run from a clean clone (layout T6 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS
+     - +25.9 (SS)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 19,447 synthesized, 23,002 placed
+   * - S5
+     - kriens_attn
+     - 979e188, release run from a clean clone (layout R10 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS
+     - +20.5 (SS)
+     - 0
+     - +8.4 (FF)
+     - 15
+     - 0
+     - 25,179 synthesized, 62,096 placed
 
 RTL freeze
 ----------
@@ -384,3 +404,5 @@ Records of the runs that decided something:
 * Clock closure and tile budgets: E1, T6, E2 and R9 to R11, the tile's tree
   limit, the hub's balance on the first global route and the tile's
   insertion, in the record "Clock closure and tile budgets".
+* Release 1.0: T7 and S5 from one ``make signoff`` of a clean clone, with
+  the project's checks and the hand-off, in the record "Release 1.0".
