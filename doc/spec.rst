@@ -72,7 +72,7 @@ by the whole part:
 
 E is 255 for the key that holds the maximum, so sum(t) is at least 255 and
 recip(t) at most 65,793. The sums are 32-bit sums held in 24 bits: with at
-most 208 keys, |acc| is at most 208 x 255 x 128, below 2^23, so no bit above
+most 208 keys, ``|acc|`` is at most 208 x 255 x 128, below 2^23, so no bit above
 bit 23 can differ from the sign. Likewise R is at most 65,793 x 255, which
 is 2^24 - 1.
 
