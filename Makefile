@@ -67,7 +67,7 @@ FLOORPLAN_INPUTS_kriens_attn := flow/kriens_attn/config.mk flow/kriens_attn/macr
                                 $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 
 PLACE_INPUTS_head_tile   := flow/head_tile/pins.tcl flow/common/scan_stitch.tcl
-PLACE_INPUTS_kriens_attn := flow/kriens_attn/pins.tcl flow/common/scan_stitch.tcl \
+PLACE_INPUTS_kriens_attn := flow/kriens_attn/pins.tcl flow/common/scan_stitch.tcl tools/repair_settings.tcl \
                             $(BUILD)/head_tile/scan/chains.txt
 
 CTS_INPUTS_head_tile   := flow/common/cts_repair.tcl flow/common/report_timing.tcl

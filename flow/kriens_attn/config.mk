@@ -95,6 +95,9 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 2
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The repairs keep to the limits of the libraries and the constraints
+# (tools/repair_settings.tcl, before the first of them).
+export PRE_RESIZE_TCL         = $(DESIGN_DIR)/../../tools/repair_settings.tcl
 export SKIP_REPORT_METRICS    = 1
 
 # CLOCK TREE
