@@ -354,6 +354,16 @@ tiles.
      - 34
      - 0
      - dropped: ``out_`` 743.1 ps, ``prob_`` 778.1 ps on the top side
+   * - R12
+     - kriens_attn
+     - 9796743 with the top's repair settings (30d189a, 5ad2f5e), own build folder, tile T6
+     - GDS; sign-off's slack and electrical checks only
+     - +42.5 (SS)
+     - 0
+     - +36.7 (SS), +12.0 (FF)
+     - 0
+     - 0
+     - sign-off +34.6 (SS) and +11.4 (FF); tile budgets and flat clock (85.5 ps) pass
    * - T7
      - head_tile
      - 979e188, release run from a clean clone (layout T6 rebuilt)
@@ -406,3 +416,6 @@ Records of the runs that decided something:
   insertion, in the record "Clock closure and tile budgets".
 * Release 1.0: T7 and S5 from one ``make signoff`` of a clean clone, with
   the project's checks and the hand-off, in the record "Release 1.0".
+* Repair buffers at the top: R12, the crosstalk cure of the router's
+  repairs that strung buffers into the tiles' output wires and left
+  overflow, in the record "Repair buffers at the top".

@@ -58,7 +58,9 @@ C2's layout overflowed in global routing, nearly all of it horizontal:
    M4             1196367        441277           36.88%             3 /  0 / 5647
    M6              908735        472002           51.94%             4 /  0 / 15673
    Total          7345725       2287084           31.13%            14 / 10 / 28138
-   [INFO GRT-9011] Tightest area (92.3, 210.9) (94.6, 213.2) um: 137% of what detailed routing can fill; 4.6% of the die is above 100%.
+
+The router put the tightest area at (92.3, 210.9) to (94.6, 213.2) um, at
+137% of what detailed routing can fill, with 4.6% of the die above 100%.
 
 A map of the overflowing edges put all of it in the west half of the hub,
 in the strips above and below the query store (14 and 16 um) and over the
