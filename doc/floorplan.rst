@@ -14,7 +14,7 @@ reads the store.
    :width: 600
    :alt: Routed top level, store along the north edge, tiles along the south
 
-   The routed top of release 1.0 (layout R10), north up. The west strip under the hub holds
+   The routed top of release 1.1 (layout R12), north up. The west strip under the hub holds
    no cells: the placer keeps the NPU links' logic in the hub, nearer the
    store.
 
@@ -32,10 +32,11 @@ below the store needs room of its own: its register bands, its bank
 selects and the buffers that repair adds once the wires are routed. Runs F1
 to F27 tried depths of 160, 175, 190 and 200 um with several placements;
 the overflow left after the final global route fell from 44 tracks at
-160 um to 1 to 8 at 190 um, and the hub is built 190.1 um deep. No trial
-reached a route with no overflow, so detailed routing started from 5 tracks
-over the adjusted capacity in R7 and from 15 in the release layout R10,
-with unused tracks on every such edge.
+160 um to 1 to 8 at 190 um, and the hub is built 190.1 um deep. Those
+trials ran while the repairs still buffered nets into and over the tiles
+and memories against crosstalk, about 25,000 buffers after the first
+global route. Without that cure (run R12, the release 1.1 layout) the
+final global route has no overflow, and detailed routing starts from it.
 
 The die keeps a 1.4:1 shape on the placement grid (0.054 um sites,
 0.27 um rows, 1.08 um core margins), so the hub sets the height and the
@@ -237,7 +238,7 @@ Tile
    :width: 300
    :alt: Routed tile, key macros west, value macros east, score pair south
 
-   The routed tile of release 1.0 (layout T6), north up.
+   The routed tile of release 1.1 (layout T6, as in release 1.0), north up.
 
 All four copies share one outline of 96.667 x 187.394 um (18,115 um2)
 with a core of 94.50 x 185.22 um, set at RTL freeze by 53% starting
@@ -270,15 +271,15 @@ Figures
      - 10.04 um each, 4.89 um
    * - Crossbar channels
      - 24 um
-   * - Top cells, placed
-     - 48,796 at placement and 62,096 once routed and repaired (release layout R10)
+   * - Top cells, placed, without taps and fillers
+     - 34,924 at placement and 38,809 once routed and repaired (release layout R12)
    * - Global route overflow, detailed route violations
-     - 15 tracks over the adjusted capacity, 0 violations (R10)
+     - none at the final global route, 0 violations (R12)
    * - Clock trunk
      - 4 stages over 342.7 um, branch strip at y 240.0 um
    * - Clock balance
-     - 92 delay buffers after the tree and 28 on the first global route,
-       hub branches -11.3 to +4.8 ps off the tile sinks' mean of 449.1 ps
-       on that route (R10); flat skew 95.1 ps once signed off
+     - 90 delay buffers after the tree and 28 on the first global route,
+       hub branches -8.4 to +4.2 ps off the tile sinks' mean of 449.4 ps
+       on that route (R12); flat skew 85.5 ps once signed off
    * - Tile cells, placed
      - 23,265 at placement and 23,002 once routed, with taps (T6)

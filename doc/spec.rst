@@ -534,7 +534,7 @@ Each budget below is the top-side delay of its group, measured flat at the
 slow corner in func mode on the routed top (``tile-budgets`` on the final
 layouts of S4 and T5), rounded up with at least 27 ps of margin where that
 figure exceeded the first budget. The last two columns give the same
-measurement on the layouts of the release run (tile T6, top R10):
+measurement on the layouts of release 1.1 (tile T6, top R12):
 
 .. list-table::
    :header-rows: 1
@@ -622,13 +622,12 @@ for ``ctl_``; with the 27 ps setup uncertainty that leaves 677.4 and 671.7
 ps of the period, so 680 ps on ``prob_`` asked the tile's repair for about
 3 ps, which T6 gave.
 
-On the release layouts two groups still take more than their budget:
-``out_`` and ``prob_``. Their capture registers in the top,
-``capture_token`` and ``prob_token_q``, sit beside the logic that they
-feed, the store's write port and the ranking macro's inputs, about 200 um
-from the farthest tile's pins, and timing repair buffered those wires at
-about 3 ps/um. The flat timing meets setup on them (+20.5 ps). These two
-budgets are open.
+On the layout of release 1.0 (R10) two groups took more than their
+budget, ``out_`` 726.7 ps and ``prob_`` 711.7 ps. The router's repairs had
+strung up to 17 small buffers into each of those wires, a few microns
+apart, as a cure against crosstalk that no limit of ours asks for. Without
+that cure (R12, the release 1.1 layout) every group meets its budget, and
+``qrd_`` keeps the least margin.
 
 I/O environment
 ~~~~~~~~~~~~~~~
@@ -694,14 +693,16 @@ lower bound on the hub's depth:
      - 86 + 47 = 133 um
 
 The crossbar then needs room of its own below the store. Its registers
-take the two 20 um bands, and its bank selects and the 25,000 buffers that
+take the two 20 um bands, and its bank selects and the buffers that
 repair adds once the wires are routed take the depth between them. At
 1.4:1, with the regions above and a full global route after the repairs,
 the overflow left fell with depth: 44 tracks at 160 um, 11 at 175 um and
 1 to 8 at 190 um (runs F7, F8, F14 to F24), always below the store's west
 half or at a channel's mouth. The hub is therefore 190 um deep, which sets
-the die at 378.54 x 529.96 um. No depth or placement tried reached zero
-overflow; the runs record gives each trial. Every tile port crosses the
+the die at 378.54 x 529.96 um. Those trials ran while the repairs still
+cured nets against crosstalk and added about 25,000 buffers after the
+first global route. Without that cure the 190 um hub routes with no
+overflow (R12), so the depth now has margin. Every tile port crosses the
 tile row's pin edge upward (about 2,600 nets), against 36.4 vertical tracks
 per um of width on M5 and M7, so the north-south demand is far below its
 capacity. The top's logic fills about a tenth of the hub and strip, so it

@@ -177,3 +177,9 @@ the group's figure did not fall, so the wire to that register is not the
 whole cause there; the paths through those pins in R11 were not traced
 further. The change was dropped, and the two budgets stay open in
 ``signoff/pending``.
+
+Run R12 later found the cause (record "Repair buffers at the top"). The
+small buffers on these wires stood a few microns apart and came from the
+repairs' cure of nets into and over blocks against crosstalk, not from the
+wire's length. Without that cure both groups met their budgets (474.7 and
+408.0 ps), and the two rows left ``signoff/pending``.
