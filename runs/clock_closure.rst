@@ -182,4 +182,4 @@ Run R12 later found the cause (record "Repair buffers at the top"). The
 small buffers on these wires stood a few microns apart and came from the
 repairs' cure of nets into and over blocks against crosstalk, not from the
 wire's length. Without that cure both groups met their budgets (474.7 and
-408.0 ps), and the two rows left ``signoff/pending``.
+408.0 ps), and the ``tile_budgets`` row left ``signoff/pending``.
