@@ -4,7 +4,9 @@
 HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_WORK    ?= $(HANDOFF)/work
 HANDOFF_THREADS ?= 4
-TILE_BUDGETS    ?= doc/tile_budgets.csv
+# The tile's budget table comes from this build's own tile-budgets check,
+# so that it always belongs to the layouts handed off.
+TILE_BUDGETS    ?= $(BUILD)/checks/budgets/tile_budgets.csv
 HANDOFF_MACROS  := $(basename $(notdir $(SRAM_LEFS)))
 
 $(foreach level,$(LEVELS),$(eval HANDOFF_FINAL_$(level) ?= $(BUILD)/$(level)/final))
@@ -108,8 +110,8 @@ $(HANDOFF_COPIES):
 
 $(HANDOFF)/head_tile/tile_budgets.csv: FORCE
 	@mkdir -p $(@D)
-	@test -f $(TILE_BUDGETS) || { echo "$(TILE_BUDGETS) does not exist yet. The closure work writes the tile budgets,"; \
-	  echo "and the tile's hand-off is not complete without them."; exit 1; }
+	@test -f $(TILE_BUDGETS) || { echo "$(TILE_BUDGETS) does not exist yet: run make tile-budgets CHECK_STAGE=final"; \
+	  echo "on the final layouts first, since the tile's hand-off is not complete without it."; exit 1; }
 	@head -1 $(TILE_BUDGETS) | tr -d '\r' | grep -qx 'port_group,budget_ps,top_side_delay_ps,margin_ps' \
 	  || { echo "$(TILE_BUDGETS) must start with the columns port_group,budget_ps,top_side_delay_ps,margin_ps"; exit 1; }
 	@awk -F, 'NR > 1 && (NF != 4 || $$1 == "" || $$2 !~ /^-?[0-9.]+$$/ || $$3 !~ /^-?[0-9.]+$$/ || $$4 !~ /^-?[0-9.]+$$/) \
