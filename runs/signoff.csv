@@ -15,16 +15,16 @@ head_tile,timed_endpoints,21284
 head_tile,wire_length_um,174997
 kriens_attn,bench_bank_latency_cycles,6
 kriens_attn,bench_layer_cycles,88764
-kriens_attn,cell_area_um2,7947.15
+kriens_attn,cell_area_um2,5920.72
 kriens_attn,core_area_um2,198652
 kriens_attn,die_area_um2,200610
 kriens_attn,excepted_endpoints,1586
 kriens_attn,exceptions,12
-kriens_attn,hold_slack_ns,0.008385
+kriens_attn,hold_slack_ns,0.011433
 kriens_attn,max_delays_ns,10.909
 kriens_attn,period_ns,0.909
-kriens_attn,power_mw,296.161
-kriens_attn,setup_slack_ns,0.020453
+kriens_attn,power_mw,295.621
+kriens_attn,setup_slack_ns,0.03463
 kriens_attn,synth_cells,25179
 kriens_attn,timed_endpoints,40797
-kriens_attn,wire_length_um,1.12871e+06
+kriens_attn,wire_length_um,1.05158e+06
