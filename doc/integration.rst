@@ -58,9 +58,10 @@ routed tile with the flow's own extraction. The corners are slow (SS,
 
 The view check (``view_check.txt``, ``scripts/compare_views.py``) compares
 the top's Liberty views with the routed top, timed with sign-off's
-parasitics, for every port group at both corners. In the release run no
-row differed by more than its 10 ps tolerance: the largest difference was
-7.8 ps, on the hold of one APB input, and every other within 1 ps. The
+parasitics, for every port group at both corners. In the release 1.1 run
+no row differed by more than its 10 ps tolerance. The largest difference
+was 9.8 ps at the slow corner and 3.7 ps at the fast one, both on the hold
+of one APB input (``apb_paddr[5]``), and every other within 1.2 ps. The
 check was seen failing on a view with one arc moved by 40 ps. Each figure
 below is the group's worst figure in the view and in the routed top, in ps
 (for outputs, the latest and earliest arrival from the clock edge):
@@ -74,48 +75,48 @@ below is the group's worst figure in the view and in the routed top, in ps
      - Fast, view / routed
    * - ``apb_`` (``pclk``)
      - setup
-     - 1083.7 / 1082.9
-     - 529.3 / 528.9
+     - 976.3 / 976.2
+     - 466.1 / 466.1
    * - ``apb_`` (``pclk``)
      - hold
-     - 13.5 / 13.4
-     - 20.6 / 20.6
+     - 8.8 / 8.7
+     - 19.9 / 19.9
    * - ``npu_in_``
      - setup
-     - -150.9 / -151.0
-     - -134.8 / -134.8
+     - -92.5 / -92.4
+     - -123.8 / -123.8
    * - ``npu_in_``
      - hold
-     - 358.1 / 358.1
-     - 245.4 / 245.4
+     - 312.8 / 312.8
+     - 227.3 / 227.3
    * - ``npu_out_ready``
      - setup
-     - -169.5 / -169.6
-     - -155.7 / -155.7
+     - -129.3 / -129.4
+     - -138.9 / -138.9
    * - ``npu_out_ready``
      - hold
-     - 284.4 / 284.4
-     - 222.8 / 222.8
+     - 248.8 / 248.8
+     - 206.6 / 206.6
    * - ``npu_out_`` outputs
      - late arrival
-     - 772.5 / 771.9
-     - 467.6 / 467.2
+     - 728.4 / 728.1
+     - 446.0 / 445.8
    * - ``npu_out_`` outputs
      - early arrival
-     - 547.8 / 548.0
-     - 350.0 / 350.3
+     - 512.0 / 512.3
+     - 328.2 / 328.4
    * - ``scan_in[15:0]``
      - setup
-     - -166.3 / -166.3
-     - -134.8 / -134.8
+     - -71.2 / -71.2
+     - -120.3 / -120.3
    * - ``scan_in[15:0]``
      - hold
-     - 336.1 / 336.1
-     - 238.4 / 238.4
+     - 294.5 / 294.5
+     - 220.1 / 220.1
    * - ``rst_n``
      - max_delay
-     - 611.2 / 610.9
-     - 509.8 / 509.7
+     - 599.7 / 599.8
+     - 519.7 / 519.6
 
 Placing the block
 -----------------
@@ -218,16 +219,16 @@ joins from above.
      - Measured, VDD and VSS
    * - Tile, from its M7 pins to its cells
      - 1.0%
-     - 0.80% (5.63 mV) and 0.69% (4.83 mV), release run
+     - 0.80% (5.63 mV) and 0.69% (4.83 mV), release 1.1 run
    * - Top, from the feed points to the tile pins and to its own cells
        and macros
      - 2.0%
-     - 1.58% (11.0 mV) and 1.48% (10.3 mV), release run
+     - 1.58% (11.0 mV) and 1.48% (10.3 mV), release 1.1 run
    * - Total per rail
      - 3.0%
      - 2.38% and 2.17%
 
-The final outline has 7 rows and 21 columns of pads, 77 on VDD and 70 on VSS. The block draws 296.2 mW on the workload, 219.4 mW of it in the four tiles (54.86 mW each, their macros' 24 mW included) and 42 mW in the top's macros, which is about 423 mA per rail at 0.7 V, 5.5 mA a VDD pad and 6.0 mA a VSS pad. In the top's analysis each tile draws its own run's
+The final outline has 7 rows and 21 columns of pads, 77 on VDD and 70 on VSS. The block draws 295.6 mW on the workload, 219.4 mW of it in the four tiles (54.86 mW each, their macros' 24 mW included) and 42 mW in the top's macros, which is about 422 mA per rail at 0.7 V, 5.5 mA a VDD pad and 6.0 mA a VSS pad. In the top's analysis each tile draws its own run's
 power through its pins, and the macros count 5 mW per 256 x 128 and 2 mW
 per 256 x 32 at full rate, an estimate rather than a figure from their
 views.
@@ -270,7 +271,7 @@ The NPU and APB budgets are those of the interface note. The tile's ports
 are budgeted from the mean clock arrival at the tile's registers. The
 top-side delay of each port group is timed flat on the final top at the
 slow corner in the func mode, and the margin is the budget less that
-delay. The figures are those of the release run (tile T6, top R10).
+delay. The figures are those of the release 1.1 run (tile T6, top R12).
 
 .. list-table::
    :header-rows: 1
@@ -283,69 +284,65 @@ delay. The figures are those of the release run (tile T6, top R10).
    * - ``in_``
      - input
      - 600
-     - 449.6
-     - 150.4
+     - 354.0
+     - 246.0
    * - ``out_ready``
      - input
      - 455
-     - 392.7
-     - 62.3
+     - 246.2
+     - 208.8
    * - ``ctl_``
      - input
      - 500
-     - 363.4
-     - 136.6
+     - 314.3
+     - 185.7
    * - ``live_``
      - input
      - 500
-     - 466.0
-     - 34.0
+     - 359.8
+     - 140.2
    * - ``rst_n``, ``scan_en``
      - input
      - 455
-     - 397.6
-     - 57.4
+     - 385.9
+     - 69.1
    * - ``scan_in``
      - input
      - 600
-     - 508.9
-     - 91.1
+     - 310.5
+     - 289.5
    * - ``qrd_``
      - output
      - 670
-     - 653.6
-     - 16.4
+     - 608.1
+     - 61.9
    * - ``out_``
      - output
      - 650
-     - 726.7
-     - -76.7
+     - 474.7
+     - 175.3
    * - ``ctl_``
      - output
      - 670
-     - 598.1
-     - 71.9
+     - 394.0
+     - 276.0
    * - ``prob_``
      - output
      - 680
-     - 711.7
-     - -31.7
+     - 408.0
+     - 272.0
    * - ``scan_out``
      - output
      - 650
-     - 613.1
-     - 36.9
+     - 464.9
+     - 185.1
 
 ``doc/tile_budgets.csv`` holds the same table as the ``tile-budgets`` check
-(``scripts/tile_budgets.tcl``) wrote it in the release run. Two output
-groups take more than their budget on the top side, ``out_`` by 76.7 ps and
-``prob_`` by 31.7 ps: their capture registers in the top sit beside the
-store's write port and the ranking macro, about 200 um from the farthest
-tile's pins (specification, section "Port budgets"). The flat timing of
-both levels meets setup on these paths (+20.5 ps at the worst), so the
-block works as built, but a tile rebuilt alone must keep its side of these
-outputs within the 259 and 229 ps that the budgets leave it, or the top's
-slack shrinks by the difference.
+(``scripts/tile_budgets.tcl``) wrote it in the release 1.1 run, and the
+hand-off copies the table of its own build. Every group meets its budget.
+``qrd_`` keeps the least margin, 61.9 ps, so a tile rebuilt alone must keep
+its side of ``qrd_`` within the 239 ps that the budget leaves it, or the
+top's slack shrinks by the difference.
 
 Scan
 ----
@@ -365,10 +362,10 @@ its data once at every flop. Each level's chain order file gives every
 position's instance and inversion. It is written by the layout and is not
 among the handed-off files. Each scan output is ANDed with ``scan_en`` and
 reads 0 outside shift, and the stitching gives each scan input a buffer
-of its own at its port, which timing repair keeps (all 17 in the release
+of its own at its port, which timing repair keeps (all 17 in the release 1.1
 layout). The clock gates take ``scan_en`` on their test enable, so they pass
 the clock in shift. The shift test drives both clocks and compares every
-chain of the routed netlists of both levels joined, which passed for all 17 chains on the release layouts (49,204,088 flop states and 30,236 scan output bits compared).
+chain of the routed netlists of both levels joined, which passed for all 17 chains on the release 1.1 layouts (49,204,088 flop states and 30,236 scan output bits compared).
 
 Caveats
 -------
@@ -388,15 +385,12 @@ Caveats
   mean clock arrival (``at_mean_arrival``). They cannot be read outside
   that installation as they stand.
 
-Not signed off
---------------
+Sign-off status
+---------------
 
-Both levels are signed off: SIGNOFF PASS for the tile and for the top in
-the release run (``make signoff`` from a clean clone of commit 979e188).
-The project's own checks pass on those layouts but one: two tile output
-budgets that the routed top exceeds (section "Port budgets"), listed in
-``signoff/pending``. Global routing of the top never reached zero overflow:
-the release layout started detailed routing with 15 tracks over the
-adjusted capacity, and detailed routing ended with no violation. The
-sign-off command's release bars (``--release``) passed at both levels on
-the release build.
+Both levels are signed off in release 1.1 (``make signoff`` from a clean
+clone of commit 4b2e6bb): SIGNOFF PASS for the tile and for the top, and
+every project check passes on those layouts, with an empty
+``signoff/pending``. The top's final global route had no overflow, and
+detailed routing ended with no violation. The sign-off command's release
+bars (``--release``) passed at both levels on the release build.

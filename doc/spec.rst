@@ -549,68 +549,68 @@ measurement on the layouts of release 1.1 (tile T6, top R12):
      - input
      - 527.0
      - 600
-     - 449.6
-     - 150.4
+     - 354.0
+     - 246.0
    * - ``out_ready``
      - input
      - 310.4
      - 455
-     - 392.7
-     - 62.3
+     - 246.2
+     - 208.8
    * - ``ctl_``
      - input
      - 443.7
      - 500
-     - 363.4
-     - 136.6
+     - 314.3
+     - 185.7
    * - ``live_``
      - input
      - 451.9
      - 500
-     - 466.0
-     - 34.0
+     - 359.8
+     - 140.2
    * - ``rst_n``, ``scan_en``
      - input
      - 390.3
      - 455
-     - 397.6
-     - 57.4
+     - 385.9
+     - 69.1
    * - ``scan_in``
      - input
      - 548.7
      - 600
-     - 508.9
-     - 91.1
+     - 310.5
+     - 289.5
    * - ``qrd_``
      - output
      - 640.2
      - 670
-     - 653.6
-     - 16.4
+     - 608.1
+     - 61.9
    * - ``out_``
      - output
      - 601.9
      - 650
-     - 726.7
-     - -76.7
+     - 474.7
+     - 175.3
    * - ``ctl_``
      - output
      - 616.4
      - 670
-     - 598.1
-     - 71.9
+     - 394.0
+     - 276.0
    * - ``prob_``
      - output
      - 653.0
      - 680
-     - 711.7
-     - -31.7
+     - 408.0
+     - 272.0
    * - ``scan_out``
      - output
      - 604.0
      - 650
-     - 613.1
-     - 36.9
+     - 464.9
+     - 185.1
 
 The budgets were first set from the top at global route. On the routed top
 R7 four output groups took more than those first budgets (``ctl_`` 616.4 ps
