@@ -176,7 +176,7 @@ count. The cases that showed a fault:
        158.1 ps, skew 19.9 ps; release run T7: mean 182.9 ps), and the top
        balances to the measured mean, again on its first global route.
      - Flat clock script on the final layouts of S4 and T5 (110.0 ps, over
-       the limit) and of the release run (95.1 ps)
+       the limit), of release 1.0 (95.1 ps) and of release 1.1 (85.5 ps)
    * - 16
      - The sixth Q-read stage was given to a 200 um leg that missed by
        182 ps, which distance alone cannot explain.

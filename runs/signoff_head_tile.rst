@@ -221,3 +221,12 @@ Setup +25.9 ps (SS), hold +8.2 ps (FF), static drop 0.80% and 0.69%,
 reads 23.4 ps of spread and 192.8 ps latest. ``signoff run
 signoff/head_tile.toml --release`` on the same build then passed its 29
 checks, the record check among them.
+
+Release run T8
+--------------
+
+Release 1.1 rebuilt the same tile layout T6 byte for byte from commit
+4b2e6bb and signed it off whole with ``--record`` in 1,158 s: SIGNOFF PASS,
+28 checks, with the figures of T7 (setup +25.9 ps, hold +8.2 ps, drop
+0.80% and 0.69%, 54.86 mW). ``--release`` on the same build passed its 29
+checks in 800 s.

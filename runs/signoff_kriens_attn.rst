@@ -198,3 +198,21 @@ are in the record "Release 1.0"). Setup +20.5 ps (SS) on tile 3's
 1.58% and 1.48% with all four tiles at 54.86 mW, DRC clean in 4,783 s of
 the run's 4,794. The electrical check that S4 failed passes: all 17 scan
 input buffers stand.
+
+Release run S6
+--------------
+
+Release 1.1 signed off layout R12, built from commit 4b2e6bb with the
+repairs' crosstalk cure turned off and the tile T6 beneath it, whole with
+``--record``: SIGNOFF PASS, 29 checks, in 4,956 s (the excerpt and figures
+are in the record "Release 1.1"). Setup +34.6 ps (SS) on ``npu_in_data[222]``
+to ``u_ingress.land_data[222]``, hold +11.4 ps (FF), static drop 1.58% and
+1.48% with all four tiles at 54.86 mW, 38,809 placed cells against
+62,096 in S5.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1752 s
+   PASS  mutants      2 of 2 items passed, 1935 s
+   PASS  routing      5 of 5 items passed, 2280 s
+   SIGNOFF PASS kriens_attn: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
