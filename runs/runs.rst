@@ -384,6 +384,26 @@ tiles.
      - 15
      - 0
      - 25,179 synthesized, 62,096 placed
+   * - T8
+     - head_tile
+     - 4b2e6bb, release 1.1 run from a clean clone (layout T6 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS
+     - +25.9 (SS)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 19,447 synthesized, 23,002 placed
+   * - S6
+     - kriens_attn
+     - 4b2e6bb, release 1.1 run from a clean clone (layout R12 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS
+     - +34.6 (SS)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 25,179 synthesized, 38,809 placed
 
 RTL freeze
 ----------
@@ -419,3 +439,5 @@ Records of the runs that decided something:
 * Repair buffers at the top: R12, the crosstalk cure of the router's
   repairs that strung buffers into the tiles' output wires and left
   overflow, in the record "Repair buffers at the top".
+* Release 1.1: T8 and S6 from one ``make signoff`` of a clean clone, with
+  every project check passing and the hand-off, in the record "Release 1.1".
