@@ -7,8 +7,9 @@ the pin's centre in microns from the level's lower-left corner. They are
 generated files: ``scripts/pin_order.py`` wrote them into the hand-off
 folder from the final layouts of the release run of version 1.0 (``make
 signoff`` from a clean clone of commit 979e188; tile layout T6, top layout
-R10), and these are unedited copies. ``make handoff`` writes them again
-from any later final layout.
+R10), and these are unedited copies. The release run of version 1.1
+(commit 4b2e6bb; layouts T6 and R12) wrote both files again byte for byte.
+``make handoff`` writes them again from any later final layout.
 
 .. list-table::
    :header-rows: 1
