@@ -8,6 +8,11 @@ NUM_CORES    ?= 8
 BUILD        := build
 LEVELS       := head_tile kriens_attn
 
+# The top's outline, from flow/kriens_attn/outline_NAME.mk. Sign-off reads
+# the same name for the top's bump pads.
+OUTLINE      ?= wide
+export OUTLINE
+
 .DEFAULT_GOAL := all
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -62,7 +67,8 @@ SYNTH_INPUTS_kriens_attn := $(RTL_kriens_attn) $(SDC_kriens_attn) tools/synth.tc
 
 FLOORPLAN_INPUTS_head_tile   := flow/head_tile/config.mk flow/head_tile/macros.tcl flow/head_tile/pdn.tcl \
                                 flow/common/tapcell.tcl flow/common/scan_swap.tcl flow/common/wire_rc.tcl
-FLOORPLAN_INPUTS_kriens_attn := flow/kriens_attn/config.mk flow/kriens_attn/macros.tcl flow/kriens_attn/pdn.tcl \
+FLOORPLAN_INPUTS_kriens_attn := flow/kriens_attn/config.mk flow/kriens_attn/outline_$(OUTLINE).mk \
+                                flow/kriens_attn/outline.tcl flow/kriens_attn/macros.tcl flow/kriens_attn/pdn.tcl \
                                 flow/common/tapcell.tcl flow/common/scan_swap.tcl \
                                 $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 
@@ -154,6 +160,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LEVEL_SDC=$(CURDIR)/$(SDC_$(1)) \
 	TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) \
 	NUM_CORES=$(NUM_CORES) \
+	OUTLINE=$(OUTLINE) \
 	DONT_USE_CELLS="$(PNR_DONT_USE)" \
 	-o $(call results_of,$(1))/1_2_yosys.v \
 	-o $(call results_of,$(1))/1_2_yosys.sdc
@@ -312,9 +319,24 @@ doc-images: $(foreach level,$(LEVELS),doc/images/$(level)_routed.png)
 doc/images/%_routed.png: $(BUILD)/%/final.done
 	convert $(BUILD)/$*/final/layout.png -resize $(DOC_IMAGE_WIDTH_$*)x -colors 64 -strip $@
 
+CONFIG_head_tile   := flow/head_tile/config.mk
+CONFIG_kriens_attn := flow/kriens_attn/config.mk flow/kriens_attn/outline_$(OUTLINE).mk
+
 check-%: $(BUILD)/%/place.done
-	LEFS="$(LEFS_$*)" IN_DEF=$(BUILD)/$*/place/$*.def LEVEL=$* CONFIG=flow/$*/config.mk \
+	LEFS="$(LEFS_$*)" IN_DEF=$(BUILD)/$*/place/$*.def LEVEL=$* CONFIG="$(CONFIG_$*)" \
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# BUMP PADS
+# The top's feed points for sign-off's drop analysis, printed from the placed
+# top's M9 straps for the outline in use
+.PHONY: feed-points
+feed-points: $(BUILD)/kriens_attn/place.done
+	{ echo "# Printed by scripts/feed_points.py from the placed top (make feed-points OUTLINE=$(OUTLINE))."; \
+	  echo "# Each rail's bumps stand 50 um apart, 25 um from the other rail's, as 16 um pads that touch"; \
+	  echo "# each of the rail's M9 straps under them over the pad's length."; \
+	  echo "[power]"; \
+	  python3 scripts/feed_points.py $(BUILD)/kriens_attn/place/kriens_attn.def; } > signoff/kriens_attn_power_$(OUTLINE).toml.new
+	mv signoff/kriens_attn_power_$(OUTLINE).toml.new signoff/kriens_attn_power_$(OUTLINE).toml
 
 clean-%:
 	rm -rf $(BUILD)/$*

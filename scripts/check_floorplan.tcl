@@ -24,14 +24,21 @@ proc near { a b tolerance } {
   return [expr { abs($a - $b) <= $tolerance }]
 }
 
+# The last of the configuration files that sets a name wins
 proc setting { name } {
-  set file [open $::env(CONFIG)]
-  set text [read $file]
-  close $file
-  if { ![regexp -line "^export\\s+$name\\s*\\+?=\\s*(.*)$" $text -> value] } {
+  set found {}
+  foreach path $::env(CONFIG) {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if { [regexp -line "^export\\s+$name\\s*\\+?=\\s*(.*)$" $text -> value] } {
+      set found [string trim $value]
+    }
+  }
+  if { $found eq {} } {
     error "$name is not set in $::env(CONFIG)"
   }
-  return [string trim $value]
+  return $found
 }
 
 proc instances_of { master_name } {

@@ -34,7 +34,7 @@ lane_threads=4
 flow=(make NUM_CORES=$lane_threads SYNTH_THREADS=$lane_threads)
 
 # FUNCTION
-step function-kriens_attn signoff run signoff/kriens_attn.toml --only lock,design,bench,coverage,mutants \
+step function-kriens_attn signoff run signoff/kriens_attn.toml -D "outline=${OUTLINE:-wide}" --only lock,design,bench,coverage,mutants \
   -j $lane_threads --out "$out/function-kriens_attn" &
 
 step function-head_tile signoff run signoff/head_tile.toml --only lock,design,bench,coverage,mutants \
@@ -50,7 +50,7 @@ step floorplan-head_tile "${flow[@]}" check-head_tile
 {
   step place-kriens_attn "${flow[@]}" place-kriens_attn
   step floorplan-kriens_attn "${flow[@]}" check-kriens_attn
-  step early-kriens_attn signoff run signoff/kriens_attn.toml --early build/kriens_attn/place/kriens_attn.def \
+  step early-kriens_attn signoff run signoff/kriens_attn.toml -D "outline=${OUTLINE:-wide}" --early build/kriens_attn/place/kriens_attn.def \
     -j $lane_threads --out "$out/early-kriens_attn"
 } &
 

@@ -81,9 +81,11 @@ step() {
 step build make "$make_command" final-head_tile abstract-head_tile final-kriens_attn
 
 # SIGN-OFF RUNS
-for level in head_tile kriens_attn; do
-  step "signoff_$level" signoff signoff run "signoff/$level.toml" --record -j 8 --out "build/signoff/$level"
-done
+# The top's configuration takes the outline that make built
+outline=${OUTLINE:-wide}
+step signoff_head_tile signoff signoff run signoff/head_tile.toml --record -j 8 --out build/signoff/head_tile
+step signoff_kriens_attn signoff signoff run signoff/kriens_attn.toml -D "outline=$outline" --record -j 8 \
+  --out build/signoff/kriens_attn
 
 # PROJECT CHECKS
 # The parts of the checks target run one at a time, so that each has its own result and time

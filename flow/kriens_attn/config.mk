@@ -34,10 +34,12 @@ export ADDITIONAL_GDS  = $(LEVEL_BUILD)/../head_tile/final/head_tile.gds
 # top's wiring. Its depth is set by the east-west demand along the query
 # store and by the crossbar below it (the specification derives it), and
 # the 1.4:1 shape then gives the die's width, which leaves a strip west of
-# the tile row.
+# the tile row. The depth is the outline's, which make's OUTLINE names.
+OUTLINE ?= wide
+include $(dir $(DESIGN_CONFIG))outline_$(OUTLINE).mk
+
 export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/outline.tcl
 export ASPECT_RATIO        = 1.4
-export HUB_DEPTH           = 190
 export TILE_CHANNEL        = 10
 export SIDE_STRIP          = 5
 export CORE_MARGIN         = 1.08
