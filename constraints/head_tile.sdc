@@ -51,9 +51,11 @@ if {$sdc_mode eq "func"} {
 # PORT BUDGETS
 # Port delays count from the mean clock arrival at the registers. Once the clock tree is built, at_mean_arrival
 # adds a reference pin, so it must follow the clock, case analysis, drivers and loads. Each budget is the top-side
-# delay of its port group in the routed top, rounded up with some margin, as the specification derives it. The
-# top's wires into a tile pin are buffered every few microns, so most groups take more than half the period there,
-# and the tile, whose registers sit close to its edge, takes the rest. The budgets hold in shift mode too.
+# delay of its port group in a routed top whose repairs still strung buffers a few microns apart into the wires to
+# the tile pins, rounded up with some margin, as the specification derives it. The top has since routed those wires
+# without that cure and takes less (out_ 474.7 ps against 650 on the release 1.1 layout), so every group keeps margin
+# on the top side. The tile, whose registers sit close to its edge, takes the rest of the period. The budgets hold
+# in shift mode too.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_budget(in)       600
