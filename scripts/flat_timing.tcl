@@ -71,7 +71,7 @@ if { abs($gate_setup) > 1e20 || abs($gate_hold) > 1e20 } {
 puts [format "clock gates %d, enable setup worst %.1f, hold worst %.1f" [llength $gate_pins] $gate_setup $gate_hold]
 
 set failed [expr { $setup_worst < 0 || $hold_worst < 0 || $gate_setup < 0 || $gate_hold < 0 || $unannotated > 0 }]
-puts [format "flat %-5s %-4s setup WNS %8.1f TNS %10.1f  hold worst %7.1f TNS %8.1f  unannotated %d  %s" \
-  $mode $corner [expr { min(0.0, $setup_worst) }] $setup_total $hold_worst $hold_total $unannotated \
+puts [format "flat %-5s %-4s setup worst %+8.1f TNS %10.1f  hold worst %+7.1f TNS %8.1f  unannotated %d  %s" \
+  $mode $corner $setup_worst $setup_total $hold_worst $hold_total $unannotated \
   [expr { $failed ? "FAIL" : "PASS" }]]
 exit $failed
