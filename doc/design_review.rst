@@ -6,9 +6,9 @@ it and worked concrete cases through it. A second reading of the plan
 added cases 10 to 14. Each row gives the failing case, its severity, the
 fix that the specification carries, and the test or run that covers it.
 "Bench" names a run of the top-level testbench. Every bench run named here
-exists and passes on the RTL. The flat clock script (case 9) has run only
-on the routed tile, and the top's drop analysis (case 14) has not run yet,
-because the top is not routed.
+exists and passes on the RTL. Cases 23 to 29 come from a review of the
+compact top outline by a reviewer who had only the requirements and the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +224,62 @@ count. The cases that showed a fault:
      - low
      - The derivation was redone; the final depth rests on the runs.
      - Runs F1 to F27
+   * - 23
+     - Compact top, hub 159.8 um: the densest 20 um squares of R12 (61 to
+       63% of the tracks) get 68.8 um of open depth for 99.0 um, which
+       gives 116 to 120% of the router's capacity.
+     - high
+     - No fix within 170,000 um2. Global routes at 159.8, 165.2 and
+       170.1 um ended 3 to 10 tracks over the adjusted capacity, in the
+       rows between the store and the tiles, at the columns of the M5
+       straps. Release 1.1's outline stays the default.
+     - Runs K1 to K15
+   * - 24
+     - Compact top: 6 bump rows and 19 columns give 60 VDD and 54 VSS pads
+       for the same current; scaled by pads, release 1.1's drop becomes
+       2.03% and 1.92% against the 2.0% share.
+     - high
+     - A hub of 161.7 um or more gives seven rows (70 pads a rail on the
+       170.1 um hub). No compact layout was routed, so the drop was not
+       measured.
+     - None; the ``ir`` check needs a routed top
+   * - 25
+     - Compact top: the trunk to tile 0's pin is 533 um, not 525 um; with
+       the tile's 252 ps the insertion is 571.9 ps against 595 ps.
+     - low
+     - The specification gives 533 um (563 um on the wide die by the same
+       method).
+     - None; the flat clock script needs a routed top
+   * - 26
+     - The Q-read section put tile 3's forward register below bank 0, but
+       the floorplan puts it under pair 3, so the legs could not be
+       checked.
+     - low
+     - The specification now places it under pair 3 and gives the length
+       of each leg on both outlines.
+     - Sign-off S6 and flat timing (wide outline)
+   * - 27
+     - The ``qrd_`` leg keeps 61.9 ps of margin and crosses the densest
+       squares of case 23.
+     - medium
+     - None needed on the wide outline. The compact outline was not
+       routed, so the leg was not timed there.
+     - Tile budgets on S6
+   * - 28
+     - The depth of 159.8 um rests on an area goal, 1.7 um short of a
+       seventh bump row, not on the routing or the drop.
+     - medium
+     - The second and third outlines (165.2 and 170.1 um) were taken for
+       seven bump rows and for depth. Neither closed (case 23).
+     - Runs K6 to K15
+   * - 29
+     - Compact top: the two 20 um register bands leave 28.8 um between them
+       for the bank selects and the repair buffers.
+     - medium
+     - Band depths of 14 um were tried (K2, K3) and did not remove the
+       overflow. The write bus register, which had settled between the
+       bands, was moved into the bands of pairs 1 and 2 (K8).
+     - Runs K2, K3, K8
 
 Cases that showed no fault: the outline is 1.4:1 on the site grid; the
 channels are 10 um; the west edge holds 527 NPU ports and ``rst_n`` against

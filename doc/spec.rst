@@ -449,10 +449,28 @@ Q-read latency
 ~~~~~~~~~~~~~~
 
 Six stages from the tile's request register to its input register, as
-tabled above. The longest legs are the request from tile 3 to the request
-register at bank 0 and the forward register below bank 0 to the return
-register above tile 3, each about 270 um east to west and 60 to 80 um north
-to south.
+tabled above. The longest legs belong to tile 3 reading bank 0. Its request
+(edge 0 to 1) runs from tile 3's pins to the request register in the band
+under pair 0. The read data (edge 3 to 4) runs from bank 0's read-data
+register through the bank select to tile 3's forward register in the band
+under pair 3, and then (edge 4 to 5) to the return register in the band over
+tile 3. Measured between the middles of the pairs, the tiles and the bands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leg
+     - Wide outline, east-west + north-south
+     - Compact outline at 159.8 um
+   * - Edge 0 to 1, tile 3's pins to pair 0's band
+     - 272 + 91 um
+     - 261 + 61 um
+   * - Edge 3 to 4, pair 0's band to pair 3's band
+     - 172 + 0 um
+     - 172 + 0 um
+   * - Edge 4 to 5, pair 3's band to tile 3's band
+     - 100 + 79 um
+     - 89 + 49 um
 
 Clock
 ~~~~~
@@ -528,9 +546,12 @@ Top ports are timed as the interface note gives. Every input and output of
 the tile is registered on the tile's side close to its edge. A tile port's
 budget is the delay that the top side may take, from the mean clock arrival
 at the tile's registers, and the tile's constraints hold the rest of the
-period for the tile. The top's wires into a tile pin are buffered every few
-microns, so most groups take more than half the period on the top side.
-Each budget below is the top-side delay of its group, measured flat at the
+period for the tile. The budgets were measured on a top whose repairs still
+strung small buffers a few microns apart into the wires to the tile pins,
+so most groups took more than half the period on the top side. Without
+that cure (from run R12 on) the top side takes less, and every group keeps
+margin against its budget, as the last two columns show. The values stay
+as they were. Each budget below is the top-side delay of its group, measured flat at the
 slow corner in func mode on the routed top (``tile-budgets`` on the final
 layouts of S4 and T5), rounded up with at least 27 ps of margin where that
 figure exceeded the first budget. The last two columns give the same
@@ -707,6 +728,107 @@ tile row's pin edge upward (about 2,600 nets), against 36.4 vertical tracks
 per um of width on M5 and M7, so the north-south demand is far below its
 capacity. The top's logic fills about a tenth of the hub and strip, so it
 is placed at a density of 0.35 with two free sites beside each cell.
+
+Compact top
+~~~~~~~~~~~
+
+The outline above is the default build (``OUTLINE=wide``). A second
+outline, ``OUTLINE=compact``, takes the hub's depth from the demand of the
+routed top of run R12 instead of from the trials that set 190 um. The
+figures below are counted by ``scripts/hub_usage.py`` from R12's final DEF
+(wires of signal nets crossing each cut, against the tracks that no macro
+obstruction or strap covers there).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Worst north-south cut through the hub (x = 280 um, below bank 2),
+       wires on M2, M4 and M6
+     - 491 + 867 + 1,058 = 2,416
+   * - Free tracks across that cut, 190 um of hub
+     - 2,749 + 2,209 + 2,969 = 7,927 (30.5% used)
+   * - Worst east-west cut (y = 270 um), wires on M3, M5 and M7
+     - 5,714 of 34,043 tracks (16.8%)
+   * - Densest 20 um squares, M4 and M6 at x 260 to 300 um, y 240 to 280 um
+     - 61 to 63% of the tracks
+   * - Free tracks per um of depth beside the store: M2, M4 and M6
+     - 26.1, 20.9 and 15.7
+   * - Free tracks per um of depth over the store (M6 only, 84 um)
+     - 15.7
+
+The router keeps a quarter of every layer, so the worst cut offers
+0.75 x (62.7 x (D - 84) + 15.7 x 84) = 47.0 x (D - 84) + 990 tracks at a
+hub depth of D um. The 2,416 wires fill that at D = 114 um, and keep it to
+70% at D = 136 um. The densest squares lie between the store's pairs 1
+and 2 and the tile band, where a shallower hub packs the same east-west
+wires into less depth, so the depth needs more than that margin.
+
+Three outlines were tried, each judged at the final global route (runs K1
+to K15, in the record "Compact top outline"): 159.8 um, the deepest hub
+whose die stays within 170,000 um2, then 165.2 um, which gives seven bump
+rows, and 170.1 um for more depth between the store and the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Wide
+     - 159.8 um
+     - 165.2 um
+     - 170.1 um
+   * - Die (um)
+     - 529.956 x 378.540
+     - 487.620 x 348.300
+     - 495.180 x 353.700
+     - 501.984 x 358.560
+   * - Die area (um2)
+     - 200,610
+     - 169,838
+     - 175,147
+     - 179,991
+   * - West strip beside tile 0
+     - 108.3 um
+     - 66.0 um
+     - 73.5 um
+     - 80.3 um
+   * - Depth between the store's halo and the tile row's halo
+     - 99.0 um
+     - 68.8 um
+     - 74.1 um
+     - 79.0 um
+   * - Bump rows and columns, VDD and VSS pads
+     - 7 x 21, 77 and 70
+     - 6 x 19, 60 and 54
+     - 7 x 19, 70 and 63
+     - 7 x 20, 70 and 70
+   * - Least overflow at the final global route (tracks)
+     - 0 (R12)
+     - 5 (K2)
+     - 3 (K13)
+     - 4 (K14)
+
+On the 159.8 um outline the trunk and branch from ``clk`` to tile 0's
+clock pin is about 533 um (563 um on the wide die by the same measure),
+and the ``qrd_`` leg from tile 3 to pair 0 runs 261 um east to west (272
+um). Six bump rows would bring the same current through 22% fewer VDD pads
+and 23% fewer VSS pads, which by the pads alone scales release 1.1's drop
+to about 2.03% and 1.92% against the 2.0% share.
+
+None of the three outlines reached zero overflow at the final global route.
+The last overflowing edges lay in the rows between the register bands, in
+columns of the hub's M5 straps, whose vias to the rails leave about 21
+horizontal tracks where there are 26 elsewhere, and on the middle pairs'
+pin edges once the write bus register stood under them. So the wide outline
+stays the design's outline. ``OUTLINE=compact`` builds the best compact
+run, K14: the 170.1 um hub, the write bus register's even bits in the
+band under pair 1 and its odd bits in the band under pair 2, and a
+placement density of 0.25. Everything else follows the outline as on the
+wide die: the tiles keep their row against the east end, the store's
+middle lies halfway between the tile row's middle and the die's, and the
+register bands, keep-outs, pins, trunk and grid are placed from the die by
+the same scripts.
 
 Tile
 ~~~~
