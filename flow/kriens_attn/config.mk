@@ -92,7 +92,7 @@ export SCAN_IN_BUFFER        = 1
 # overflowed there. The top's cells fill about a tenth of the hub, so each
 # cell keeps two sites free on either side in global placement and in every
 # legalization after it.
-export PLACE_DENSITY          = 0.35
+export PLACE_DENSITY         ?= 0.35
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 2
 export GPL_TIMING_DRIVEN      = 1

@@ -125,6 +125,19 @@ proc hub_region { block name box patterns } {
   puts [format "hub region %s: %d registers in %.1f %.1f %.1f %.1f" $name $count {*}$box]
 }
 
+# The write bus register drives all eight macros, whose data pins come out at
+# the channels' south ends. Left free in the compact outline, it settled in
+# the middle of the depth between the bands, where its wires and those of
+# its sources took every horizontal track (run K7). There the outline puts
+# its even bits in the first named pair's band and its odd bits in the
+# second's (WRITE_BUS_PAIRS).
+set bus_patterns [dict create]
+if { [info exists ::env(WRITE_BUS_PAIRS)] && [llength $::env(WRITE_BUS_PAIRS)] == 2 } {
+  lassign $::env(WRITE_BUS_PAIRS) even_pair odd_pair
+  dict set bus_patterns $even_pair [list "u_store.bus_data\\\[*\[02468\]\\\]*"]
+  dict set bus_patterns $odd_pair [list "u_store.bus_data\\\[*\[13579\]\\\]*"]
+}
+
 set tile_band_bottom [expr { $hub_bottom + $::env(MACRO_HALO) }]
 set store_band_top [expr { $store_bottom - $::env(MACRO_HALO) }]
 foreach name $tiles index {0 1 2 3} {
@@ -136,6 +149,7 @@ foreach name $tiles index {0 1 2 3} {
   set left [expr { $store_left + $index * $pair_width }]
   hub_region $block bank_side_$index \
     [list $left [expr { $store_band_top - $::env(STORE_REGISTER_BAND) }] [expr { $left + $pair_width }] $store_band_top] \
-    [list "u_store.g_bank\\\[$index\\\].*" "g_hub\\\[$index\\\].forward_row*"]
+    [concat [list "u_store.g_bank\\\[$index\\\].*" "g_hub\\\[$index\\\].forward_row*"] \
+      [expr { [dict exists $bus_patterns $index] ? [dict get $bus_patterns $index] : {} }]]
 }
 
