@@ -404,6 +404,156 @@ tiles.
      - 0
      - 0
      - 25,179 synthesized, 38,809 placed
+   * - K1
+     - kriens_attn
+     - 8642fa9 with 159.8 um hub, release 1.1 settings
+     - final global route
+     - +40.6 (SS)
+     - 0
+     - +17.8 (SS), +5.5 (FF)
+     - 8
+     - --
+     - compact outline not routed
+   * - K2
+     - kriens_attn
+     - 8642fa9 with 159.8 um, bands 14 um
+     - final global route
+     - +33.7 (SS)
+     - 0
+     - +31.8 (SS), +9.9 (FF)
+     - 5
+     - --
+     - compact outline not routed
+   * - K3
+     - kriens_attn
+     - 8642fa9 with 159.8 um, tile bands 14 um
+     - final global route
+     - +45.6 (SS)
+     - 0
+     - +15.5 (SS), +1.6 (FF)
+     - 149
+     - --
+     - compact outline not routed
+   * - K4
+     - kriens_attn
+     - 8642fa9 with 159.8 um, hub M5 pitch 10.8 um
+     - final global route
+     - +44.3 (SS)
+     - 0
+     - +22.4 (SS), +9.2 (FF)
+     - 151
+     - --
+     - compact outline not routed
+   * - K5
+     - kriens_attn
+     - 8642fa9 with 159.8 um, M5 rails apart
+     - final global route
+     - +34.1 (SS)
+     - 0
+     - +26.2 (SS), +9.7 (FF)
+     - 1,341
+     - --
+     - compact outline not routed
+   * - K6
+     - kriens_attn
+     - 8642fa9 with 165.2 um hub, release 1.1 settings
+     - final global route
+     - +48.3 (SS)
+     - 0
+     - +22.1 (SS), +7.4 (FF)
+     - 147
+     - --
+     - compact outline not routed
+   * - K7
+     - kriens_attn
+     - 8642fa9 with 159.8 um, 100 congestion rounds
+     - final global route
+     - +40.6 (SS)
+     - 0
+     - +17.8 (SS), +5.5 (FF)
+     - 8
+     - --
+     - compact outline not routed
+   * - K8
+     - kriens_attn
+     - 8642fa9 with 159.8 um, write bus in bands
+     - final global route
+     - +44.0 (SS)
+     - 0
+     - +28.1 (SS), +9.8 (FF)
+     - 10
+     - --
+     - compact outline not routed
+   * - K9
+     - kriens_attn
+     - 8642fa9 with 165.2 um, write bus in bands
+     - final global route
+     - +44.5 (SS)
+     - 0
+     - +27.9 (SS), +10.4 (FF)
+     - 6
+     - --
+     - compact outline not routed
+   * - K10
+     - kriens_attn
+     - 8642fa9 with 170.1 um hub, write bus in bands
+     - final global route
+     - +5.2 (SS)
+     - 0
+     - +22.2 (SS), +9.4 (FF)
+     - 8
+     - --
+     - compact outline not routed
+   * - K11
+     - kriens_attn
+     - 8642fa9 with 165.2 um, K9 and final route without timing
+     - final global route
+     - +14.8 (SS)
+     - 0
+     - +28.1 (SS), +5.2 (FF)
+     - 4
+     - --
+     - compact outline not routed
+   * - K12
+     - kriens_attn
+     - 8642fa9 with 170.1 um, K10 and final route without timing
+     - final global route
+     - +8.0 (SS)
+     - 0
+     - +21.4 (SS), +7.1 (FF)
+     - 7
+     - --
+     - compact outline not routed
+   * - K13
+     - kriens_attn
+     - 8642fa9 with 165.2 um, K11 and density 0.25
+     - final global route
+     - -2.5 (SS)
+     - -2.5
+     - +21.5 (SS), +6.8 (FF)
+     - 3
+     - --
+     - compact outline not routed
+   * - K14
+     - kriens_attn
+     - 8642fa9 with 170.1 um, K10 and density 0.25 (OUTLINE=compact)
+     - final global route
+     - +54.6 (SS)
+     - 0
+     - +25.1 (SS), +9.0 (FF)
+     - 4
+     - --
+     - compact outline not routed
+   * - K15
+     - kriens_attn
+     - 8642fa9 with 170.1 um, K14 and final route without timing
+     - final global route
+     - +37.9 (SS)
+     - 0
+     - +25.5 (SS), +8.5 (FF)
+     - 4
+     - --
+     - compact outline not routed
 
 RTL freeze
 ----------
@@ -441,3 +591,6 @@ Records of the runs that decided something:
   overflow, in the record "Repair buffers at the top".
 * Release 1.1: T8 and S6 from one ``make signoff`` of a clean clone, with
   every project check passing and the hand-off, in the record "Release 1.1".
+* Compact top: K1 to K15, three smaller outlines judged at the final
+  global route, none with zero overflow, in the record "Compact top
+  outline".
