@@ -229,8 +229,8 @@ count. The cases that showed a fault:
        63% of the tracks) get 68.8 um of open depth for 99.0 um, which
        gives 116 to 120% of the router's capacity.
      - high
-     - No fix within 170,000 um2. Global routes at 159.8, 165.2 and
-       170.1 um ended 3 to 10 tracks over the adjusted capacity, in the
+     - No fix within 170,000 um2. The best global routes at 159.8, 165.2
+       and 170.1 um ended 5, 3 and 4 tracks over the adjusted capacity, in the
        rows between the store and the tiles, at the columns of the M5
        straps. Release 1.1's outline stays the default.
      - Runs K1 to K15

@@ -40,8 +40,8 @@ final global route has no overflow, and detailed routing starts from it.
 
 We then tried three smaller outlines without the cure (runs K1 to K15,
 record "Compact top outline"): hubs of 159.8 um (169,838 um2), 165.2 um
-(175,147 um2) and 170.1 um (179,991 um2). The final global route of each
-ended 3 to 10 tracks over the adjusted capacity, in the rows between the
+(175,147 um2) and 170.1 um (179,991 um2). The best final global route of
+each ended 5, 3 and 4 tracks over the adjusted capacity, in the rows between the
 register bands under the store, so the hub stays 190.1 um deep.
 ``make OUTLINE=compact`` builds the best of them (K14, 170.1 um), which is
 not routed further. The worst cut of R12 and the depths that it gives are
