@@ -183,3 +183,39 @@ What failed or went unchecked
 * The SRAM macros have typical timing views only and no layout in the kit;
   every figure that rests on them is an estimate, and DRC and LVS saw only
   their abstracts.
+
+Rerun at commit 1e17522
+-----------------------
+
+After the outline variable (``OUTLINE``, default ``wide``), the top's bump
+pads in their own sign-off file, the tile SDC's new budget comment and the
+flat timing script's new summary line, one ``make signoff`` from a clean
+clone of commit 1e17522 (runs T9 and S7) rebuilt both levels to the same
+GDS as release 1.1 (15f477e2d1ad38b0 tile, bef762960927333f top) in
+4,333 s on 8 threads, and every step passed:
+
+.. code-block:: text
+
+   build                    PASS          245
+   signoff_head_tile        PASS          520
+   signoff_kriens_attn      PASS         2573  ... -D outline=wide --record -j 8 ...
+   flat_timing              PASS          403
+   flat_clock               PASS          119
+   tile_clock               PASS           21
+   tile_budgets             PASS          121
+   vt_share                 PASS            2
+   reset_x                  PASS            1
+   scan_shift               PASS          166
+   floorplan_head_tile      PASS            1
+   floorplan_kriens_attn    PASS            4
+   handoff                  PASS          155
+   SIGNOFF PASS head_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kriens_attn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   flat func  slow setup worst    +25.9 TNS        0.0  hold worst   +23.5 TNS      0.0  unannotated 0  PASS
+   flat func  fast setup worst   +227.9 TNS        0.0  hold worst    +8.2 TNS      0.0  unannotated 0  PASS
+
+The figures equal release 1.1's: top setup +34.6 ps and hold +11.4 ps,
+295.62 mW, flat clock 473.6 ps latest and 85.5 ps skew, ``qrd_`` 608.1
+ps against 670. The clone stood outside the folder that holds the locked
+limits, so sign-off's lock check had nothing to compare (N/A); ``signoff
+lock`` in the working copy passes. ``--release`` was not run again.

@@ -404,6 +404,26 @@ tiles.
      - 0
      - 0
      - 25,179 synthesized, 38,809 placed
+   * - T9
+     - head_tile
+     - 1e17522, ``make signoff`` from a clean clone (layout T6 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS
+     - +25.9 (SS)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - same GDS as T8
+   * - S7
+     - kriens_attn
+     - 1e17522, ``make signoff`` from a clean clone (layout R12 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS
+     - +34.6 (SS)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - same GDS as S6
    * - K1
      - kriens_attn
      - 8642fa9 with 159.8 um hub, release 1.1 settings
