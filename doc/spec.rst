@@ -744,8 +744,8 @@ obstruction or strap covers there).
 
    * - Item
      - Figure
-   * - Worst north-south cut through the hub (x = 280 um, below bank 2),
-       wires on M2, M4 and M6
+   * - Worst north-south cut through the hub (x = 280 um, across bank 1's
+       east macro), wires on M2, M4 and M6
      - 491 + 867 + 1,058 = 2,416
    * - Free tracks across that cut, 190 um of hub
      - 2,749 + 2,209 + 2,969 = 7,927 (30.5% used)
@@ -763,7 +763,11 @@ The router keeps a quarter of every layer, so the worst cut offers
 hub depth of D um. The 2,416 wires fill that at D = 114 um, and keep it to
 70% at D = 136 um. The densest squares lie between the store's pairs 1
 and 2 and the tile band, where a shallower hub packs the same east-west
-wires into less depth, so the depth needs more than that margin.
+wires into less depth, so the depth needs more than that margin. The count
+also leaves out the vias of the hub's M5 straps down to the rails, which
+left the global router 21 horizontal tracks in the gcells of a strap's
+column where it overflowed, against about 27 that the figures above give
+for a 0.57 um gcell.
 
 Three outlines were tried, each judged at the final global route (runs K1
 to K15, in the record "Compact top outline"): 159.8 um, the deepest hub
@@ -818,8 +822,8 @@ to about 2.03% and 1.92% against the 2.0% share.
 
 None of the three outlines reached zero overflow at the final global route.
 The last overflowing edges lay in the rows between the register bands, in
-columns of the hub's M5 straps, whose vias to the rails leave about 21
-horizontal tracks where there are 26 elsewhere, and on the middle pairs'
+columns of the hub's M5 straps (21 horizontal tracks in those gcells),
+and on the middle pairs'
 pin edges once the write bus register stood under them. So the wide outline
 stays the design's outline. ``OUTLINE=compact`` builds the best compact
 run, K14: the 170.1 um hub, the write bus register's even bits in the

@@ -137,8 +137,9 @@ depth carried its horizontal wires at 90 to 100% of the router's capacity
 over 20 to 25 um of rows between the register bands, while the bands'
 rows kept 20 to 50% free (maps of K7 and K8 from the route guides). The
 last overflowing gcell edges always lay in columns of the hub's M5
-straps, where the vias of a VDD and a VSS strap down to the rails leave 21
-horizontal tracks against about 26 elsewhere. Every run ended with
+straps, where the vias of a VDD and a VSS strap down to the rails left 21
+horizontal tracks in the overflowing gcells, against about 27 that the
+free tracks per um of depth give for a 0.57 um gcell. Every run ended with
 "all have free tracks": the edges are over the adjusted capacity, not over
 the physical one, and the router stopped once a round gained nothing.
 
