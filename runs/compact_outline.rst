@@ -198,6 +198,10 @@ Figures of the best compact run
      - 0
      - 4
 
+``make OUTLINE=compact grt-kriens_attn`` from a clean clone of commit
+8313e9e gave K14's final global route again: 4 tracks over, setup +54.6 ps and
+hold +25.1 ps (SS), hold +9.0 ps (FF), with the tile at its released GDS.
+
 The west strip holds the NPU ingress's landing logic in K14, beside its
 pins, and egress stays on the hub's stretch of the west edge, next to its
 own pins. In release 1.1's placement the strip is almost empty.
