@@ -875,3 +875,214 @@ tiles, in 16 chains on ``clk`` and one on ``pclk``. No chain is longer than
 2,000 flops, and none ends on a synchronizer's first stage. Clock gates are
 the ``clock_gate`` wrapper around ICGx1, with ``scan_en`` on its test
 enable.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells, so that a late fix changes only metal and
+vias and keeps every base layer. For the tile this matters most, because a
+new placement of the tile means a new sign-off of the block that the top
+instantiates four times.
+
+Mix
+~~~
+
+The mix follows what a fix in this design takes. The register banks are
+clock-gated, the control is made of decode terms, enables and small
+counters, and the most likely late changes are a wrong constant, a missing
+term in an enable or a condition that must be delayed by one cycle. Each
+cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in a fix
+   * - ``inv2``, ``inv4``
+     - INVx2, INVx4
+     - 1 each
+     - polarity, and a second drive for a longer net
+   * - ``buf2``, ``buf4``
+     - BUFx2, BUFx4
+     - 1 each
+     - hold delay, and splitting a net whose load grew
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - decode terms and qualifiers
+   * - ``ao21``, ``oa21``
+     - AO21x1, OA21x2
+     - 1 each
+     - a set or clear term added to an enable, a two-way select
+   * - ``xor2``, ``xnor2``
+     - XOR2x1, XNOR2x1
+     - 1 each
+     - flipping a constant bit under a select, compares
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - the recirculating select of a spare flop with an enable
+   * - ``flop_1``, ``flop_2``
+     - SDFHx1
+     - 2
+     - a delayed condition or a sticky status bit
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - a changed constant; the low tie also holds every spare input
+
+That is 17 cells and about 8 um of row, placed as two abutting rows. Spares
+are LVT. A metal-only fix cannot change a cell's threshold, and LVT is
+faster than RVT on a timed path without adding to the SLVT share. At the
+top, a cluster that has ``pclk`` flops within reach also holds a third flop
+(``flop_pclk``) on ``pclk``.
+
+There is no spare clock gate. Using one would put a new cell into the
+routed clock tree, so a register with an enable is made instead from a
+spare flop and a recirculating select (``ao22``, or ``ao21`` with an
+inverter). One low tie holds the 28 inputs of a cluster. The net never
+switches and the sign-off limits set no fanout bar.
+
+Count and reach
+~~~~~~~~~~~~~~~
+
+The spares of a level make at least 1% and at most 3% of its placed cells,
+which are its standard cells in the final layout other than taps, fillers
+and decaps. Every such cell lies within the level's reach of a cluster
+that holds every spare type: 25 um in the tile and 50 um at the top,
+measured in a straight line from the cell's origin to the nearest spare of
+the cluster. A wire from a cluster runs at most 1.41 times as far.
+
+Clusters stand on a grid centred on the core. A grid point is used when it
+stands on a row, clear of macros, their halos, blockages and taps, and at
+least 20 cells or ports lie within reach of it. Grid points over a macro
+are dropped rather than moved, so that no cluster lands on a macro's pin
+face. A second pass then walks a grid of a fifth of the reach, row by row,
+and puts a cluster on each free point that has a cell or port within reach
+but no cluster within four fifths of it. That pass covers the channels
+between the store's macros and the corners by the ports, where the repairs
+put buffers after the clusters are in. The margin of a fifth of the reach
+is kept for those buffers. Each cluster takes the nearest free sites
+around its point, with the detailed placement's padding between its cells.
+
+In the tile the clusters go in at the start of the second global
+placement, and at the top after it, since at the top's first global
+placement the ports are not placed yet and the logic of the NPU links
+sits in the middle of the hub. Either way they go in ahead of the scan
+chains. The top's west strip gets clusters only along its north edge,
+beside the hub's cells, while it holds no logic of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reach
+     - Grid
+     - Farthest point of a grid cell
+     - Clusters
+     - Spares at placement
+   * - ``head_tile``
+     - 25 um
+     - 21 x 27 um
+     - 17.1 um
+     - 21
+     - 357 (1.67%)
+   * - ``kriens_attn``
+     - 50 um
+     - 50 x 50 um
+     - 35.4 um
+     - 49
+     - 845 (2.38%)
+
+The figures are those of the placed levels of release 1.2. The reach and
+the count are measured on the placed and on the routed DEF by
+``scripts/spare_reach.py``, which fails when a cell is beyond reach, a
+cluster lacks a type or the share leaves 1% to 3%.
+
+Spare flops
+~~~~~~~~~~~
+
+Spare flops are stitched into the scan chains and clocked from the start.
+Each takes the root of its clock (``clk``, or ``pclk`` for the APB flop at
+the top) before the clock tree is built, so the tree builder balances it
+with the other sinks, and the chains are stitched by location with the
+spares in. A fix then uses D and QN only, and the chains, the tree, the
+flat insertion and the skew stay as signed off. The cost is two flops a
+cluster in the chains and the tree (42 in the tile, 0.9% of its flops),
+and the clock power of idle flops, which is counted in the sign-off power.
+
+The other choice, a spare flop with its clock tied, costs nothing until it
+is used. But then the fix adds a clock sink to a routed tree, and the
+insertion, the skew and the flat clock figures must be measured again
+after every change. A fix in metal alone that changes the tree is the
+riskiest kind, so we do not use it.
+
+Keeping the spares out of the function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Spares are inserted in the layout, at the start of the second global
+  placement, not in synthesis.
+* Every spare input is on its cluster's low tie and every output is open.
+  A spare flop's D is on the tie, its clock, scan enable and scan input are
+  connected like any scan flop's, and its QN drives the next scan input.
+* Spares are placed FIRM, so that the placers and legalization leave them
+  where they are, and fillers and decaps fill only the free sites.
+* Gates and ties are set do-not-touch from the start, so that no repair
+  resizes, buffers or removes them. Flops are set do-not-touch only once the
+  clock tree stands, since a do-not-touch flop stops the tree builder.
+* Spares are named ``spare_C_KIND`` (cluster ``C`` as three digits, ``KIND``
+  from the table, with a number where the cluster holds two) and their tie
+  nets ``spare_C_low``. Nothing else in the design matches ``spare_*``. The
+  equivalence check of a routed netlist sets aside the free spares, those
+  whose inputs are all on a low tie. A spare that a change has used keeps
+  its name and is proved with the rest of the logic.
+* Sign-off reports the spare gates' constant outputs. Each such item is
+  accepted in the level's sign-off configuration by the pattern
+  ``spare_*`` alone, with its reason. A used spare no longer has a constant
+  output, and a wrongly wired one fails the equivalence check.
+
+Metal-only change stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A change starts as a patch to the RTL of one level, kept with its reason
+in ``eco/LEVEL/NAME.patch``. ``make eco-LEVEL ECO=FILE`` runs it on the level's routed database in
+``build/eco/LEVEL/NAME``:
+
+1. The RTL with the patch applied is synthesized with the level's own
+   settings.
+2. The changed logic is found by simulating the new netlist and the
+   released routed netlist side by side from the same random register
+   states and inputs, with ``scan_en`` at 0. A net of the new netlist that
+   behaves as a net of the released one is taken from it. The cells that
+   feed a changed register, clock-gate enable, macro pin or output from
+   nets that have no such partner form the patch.
+3. The patch is mapped onto the spare types alone, and each of its cells
+   goes to the nearest free spare of its type. A cell must lie within the
+   level's reach of the middle of the pins that it joins. A new flop must be on an
+   ungated clock of the spare flops. Otherwise the stage stops and names
+   what it lacked.
+4. The spares are rewired on the routed database, the wires of every net
+   whose pins changed are taken out, and only those nets are routed again.
+   No antenna diode is added, since a diode is a cell. DEF, GDS, netlist
+   and SPEF are written as for a release.
+5. The base-layer check compares the changed layout with the released one.
+   Every instance (cells, spares, taps, fillers, decaps, macros) keeps its
+   master, origin and orientation, none is added or removed, and the GDS
+   layers that the cells and macros draw up to V0 (wells, fins, active,
+   gates and their cuts, implants and threshold layers, LIG, LISD and V0)
+   are unchanged. M1 and the layers above it may change.
+6. The changed netlist is proved equal to the changed RTL, and the level
+   is signed off with an output folder of its own, with its ``[frozen]``
+   base layers against the released layout.
+
+A change in the tile changes all four copies at the top. After the tile's
+own sign-off, the top is signed off again with the tile's new views and
+GDS, and the flat timing, the flat clock figures and the tile port budgets
+are measured again.
+
+A change that the spares cannot take is made instead by the router's own
+netlist update (see the Tools note), which keeps the cells and wires that
+still serve and places new cells. That change is not metal-only, so it is
+named as an all-layer change and the level is signed off again in full.
