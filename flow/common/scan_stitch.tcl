@@ -1,5 +1,6 @@
 # SCAN CHAIN STITCHING
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_source.tcl]
 
 # Pin locations
 proc scan_pin_location { term } {
@@ -11,44 +12,6 @@ proc scan_pin_location { term } {
     return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
   return [lrange [$term getAvgXY] 1 2]
-}
-
-# Driver of a net
-proc scan_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Clock port through buffers and gates
-proc scan_clock_source { net } {
-  for { set depth 0 } { $depth < 16 } { incr depth } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] eq "INPUT" } {
-        return [$bterm getName]
-      }
-    }
-    set driver [scan_driver $net]
-    if { $driver eq "NULL" } {
-      return ""
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if { [string match ICG* $master] } {
-      set input CLK
-    } elseif { [regexp {^(BUF|HB)} $master] } {
-      set input A
-    } else {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm $input] getNet]
-    if { $net eq "NULL" } {
-      return ""
-    }
-  }
-  return ""
 }
 
 # Net on an output pin
@@ -152,7 +115,7 @@ foreach inst [$block getInsts] {
   if { ![string match SDFH* [$master getName]] } {
     error "[$inst getName]: falling-edge scan flops would need a lock-up latch"
   }
-  set clock [scan_clock_source [[$inst findITerm CLK] getNet]]
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
   if { $clock eq "" } {
     error "[$inst getName]: no clock port found behind its CLK pin"
   }
@@ -190,7 +153,7 @@ if { [llength $tiles] } {
   set tile_chain_count [dict size $tile_chains]
 }
 foreach tile $tiles {
-  set clock [scan_clock_source [[$tile findITerm clk] getNet]]
+  set clock [clock_source [[$tile findITerm clk] getNet]]
   for { set chain 0 } { $chain < $tile_chain_count } { incr chain } {
     set scan_in [$tile findITerm "scan_in\[$chain\]"]
     lassign [scan_pin_location $scan_in] x y
@@ -379,7 +342,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set port_buffer NULL
   set tie_net $out_net
   while { 1 } {
-    set driver [expr { $tie_net eq "NULL" ? "NULL" : [scan_driver $tie_net] }]
+    set driver [expr { $tie_net eq "NULL" ? "NULL" : [net_driver $tie_net] }]
     if { $driver eq "NULL" } {
       error "scan_out\[$chain\] has no driver"
     }

@@ -56,7 +56,14 @@ export MAX_ROUTING_LAYER    = M6
 # placement stand, before the ports get their buffers. The hook after pin
 # placement runs after its database is written, so the stitch comes at the
 # start of the second global placement.
-export PRE_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/../common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/global_place_start.tcl
+
+# SPARE CELLS
+# Clusters go in at the start of the second global placement, ahead of the
+# chains, so that their flops are stitched like any other.
+export SPARE_GRID   = 21 27
+export SPARE_REACH  = 25
+export SPARE_CLOCKS = clk
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.64

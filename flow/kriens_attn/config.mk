@@ -70,12 +70,21 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
 
+# SPARE CELLS
+# Clusters go in after the timing-driven global placement, ahead of the
+# chains. At the first global placement the ports are not placed yet, and
+# their logic sits in the middle of the hub. Where pclk flops lie within
+# reach, a cluster also holds a flop on pclk.
+export SPARE_GRID            = 50 50
+export SPARE_REACH           = 50
+export SPARE_CLOCKS          = clk pclk
+
 # SCAN CHAINS
 # 16 chains on clk, each through two tile chains and a share of the top's
 # own flops, and one chain on pclk. They are stitched by location after the
 # timing-driven global placement, so that the order follows the final
 # places of the flops.
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place_end.tcl
 export SCAN_CLOCKS           = clk 16 pclk 1
 export SCAN_TILE_CHAINS      = $(LEVEL_BUILD)/../head_tile/scan/chains.txt
 

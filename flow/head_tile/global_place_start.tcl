@@ -1,0 +1,3 @@
+# SPARE CELLS, THEN SCAN CHAINS
+source [file join [file dirname [info script]] .. common spares.tcl]
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
