@@ -72,8 +72,10 @@ FLOORPLAN_INPUTS_kriens_attn := flow/kriens_attn/config.mk flow/kriens_attn/outl
                                 flow/common/tapcell.tcl flow/common/scan_swap.tcl \
                                 $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 
-PLACE_INPUTS_head_tile   := flow/head_tile/pins.tcl flow/common/scan_stitch.tcl
-PLACE_INPUTS_kriens_attn := flow/kriens_attn/pins.tcl flow/common/scan_stitch.tcl tools/repair_settings.tcl \
+PLACE_INPUTS_head_tile   := flow/head_tile/pins.tcl flow/head_tile/global_place_start.tcl flow/common/spares.tcl \
+                            flow/common/clock_source.tcl flow/common/scan_stitch.tcl
+PLACE_INPUTS_kriens_attn := flow/kriens_attn/pins.tcl flow/kriens_attn/global_place_end.tcl flow/common/spares.tcl flow/common/clock_source.tcl \
+                            flow/common/scan_stitch.tcl tools/repair_settings.tcl \
                             $(BUILD)/head_tile/scan/chains.txt
 
 CTS_INPUTS_head_tile   := flow/common/cts_repair.tcl flow/common/report_timing.tcl
@@ -128,24 +130,29 @@ $(BUILD)/%/synth.key: FORCE
 
 $(BUILD)/kriens_attn/synth.key: $(BUILD)/head_tile/abstract.done
 
+# A level's RTL files into a folder, as LEVEL.v, with the time in seconds
+define synthesize
+mkdir -p $(2)
+SYNTH_TOP=$(1) \
+SYNTH_OUT=$(2) \
+SYNTH_FILES="$(3)" \
+SYNTH_SDC=$(SDC_$(1)) \
+SYNTH_SDC_DIR=/opt/signoff \
+SYNTH_LIBS="$(SYNTH_LIBS_$(1))" \
+SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" \
+SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl \
+SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" \
+SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+SYNTH_PORT_BUFFER=BUFx2_ASAP7_75t_L \
+SYNTH_THREADS=$(SYNTH_THREADS) \
+SYNTH_EFFORT=$(SYNTH_EFFORT) \
+/usr/bin/time -f '%e' -o $(4) \
+$(SYNTH_COMMAND) > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
+endef
+
 $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.key
-	@mkdir -p $(@D)
-	SYNTH_TOP=$* \
-	SYNTH_OUT=$(@D) \
-	SYNTH_FILES="$(RTL_$*)" \
-	SYNTH_SDC=$(SDC_$*) \
-	SYNTH_SDC_DIR=/opt/signoff \
-	SYNTH_LIBS="$(SYNTH_LIBS_$*)" \
-	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" \
-	SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" \
-	SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
-	SYNTH_PORT_BUFFER=BUFx2_ASAP7_75t_L \
-	SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	/usr/bin/time -f '%e' -o $(BUILD)/$*/synth.seconds \
-	$(SYNTH_COMMAND) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	$(call synthesize,$*,$(@D),$(RTL_$*),$(BUILD)/$*/synth.seconds)
 	mv $(@D)/$*.v $@
 
 # FLOW
@@ -155,7 +162,7 @@ results_of = $(CURDIR)/$(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 logs_of    = $(CURDIR)/$(BUILD)/$(1)/orfs/logs/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
+	WORK_HOME=$(or $(2),$(CURDIR)/$(BUILD)/$(1)/orfs) \
 	LEVEL_BUILD=$(CURDIR)/$(BUILD)/$(1) \
 	LEVEL_SDC=$(CURDIR)/$(SDC_$(1)) \
 	TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) \
@@ -350,3 +357,4 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include tools/four_state.mk
 include scripts/handoff.mk
+include scripts/eco.mk

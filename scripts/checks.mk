@@ -7,7 +7,7 @@ OPENROAD      ?= openroad
 
 .PHONY: checks flat-timing clock-flat clock-tile tile-budgets vt-share scan-shift scan-shift-head_tile scan-shift-kriens_attn
 
-checks: flat-timing clock-flat clock-tile tile-budgets vt-share reset-x scan-shift
+checks: flat-timing clock-flat clock-tile tile-budgets vt-share reset-x scan-shift spare-reach
 
 # INPUTS
 # Each level is taken at its placement until sign-off has written its final netlist and parasitics
@@ -130,3 +130,14 @@ scan-shift-kriens_attn: $(call check_inputs,head_tile) $(call check_inputs,krien
 	python3 scripts/scan_shift.py --top kriens_attn --clock clk --clock pclk --netlist $(call check_netlist,kriens_attn) \
 	  --netlist $(call check_netlist,head_tile) --chains $(BUILD)/kriens_attn/scan/chains.txt \
 	  --work $(CHECKS)/scan/kriens_attn --jobs $(CHECK_THREADS)
+
+# SPARE CELLS
+# Reach, cluster contents and share on the level's placed or final DEF
+spare_def = $(if $(call is_final,$(1)),$(BUILD)/$(1)/final/$(1).def,$(BUILD)/$(1)/place/$(1).def)
+
+.PHONY: spare-reach $(addprefix spare-reach-,$(LEVELS))
+spare-reach: $(addprefix spare-reach-,$(LEVELS))
+
+$(addprefix spare-reach-,$(LEVELS)): spare-reach-%:
+	python3 scripts/spare_reach.py --def $(call spare_def,$*) \
+	  --reach $(call setting_of,$*,SPARE_REACH)

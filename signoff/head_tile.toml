@@ -1,10 +1,16 @@
 include = "signoff/head_tile.limits.toml"
+design = "$design"
+
+[vars]
+# The released layout, or a metal-only change's (make eco-head_tile)
 design = "designs/head_tile.json"
+synth = "build/head_tile/synth/netlist.v"
+final = "build/head_tile/final"
 
 [files]
-synth = "build/head_tile/synth/netlist.v"
-def = "build/head_tile/final/head_tile.def"
-gds = "build/head_tile/final/head_tile.gds"
+synth = "$synth"
+def = "$final/head_tile.def"
+gds = "$final/head_tile.gds"
 
 [[mode]]
 name = "func"

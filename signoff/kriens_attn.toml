@@ -1,14 +1,18 @@
 include = ["signoff/kriens_attn.limits.toml", "signoff/kriens_attn_power_$outline.toml"]
-design = "designs/kriens_attn.json"
+design = "$design"
 
 # The outline that make built (OUTLINE), whose bump pads the drop analysis takes
 [vars]
 outline = "wide"
+# The released layout, or a metal-only change's (make eco-kriens_attn)
+design = "designs/kriens_attn.json"
+synth = "build/kriens_attn/synth/netlist.v"
+final = "build/kriens_attn/final"
 
 [files]
-synth = "build/kriens_attn/synth/netlist.v"
-def = "build/kriens_attn/final/kriens_attn.def"
-gds = "build/kriens_attn/final/kriens_attn.gds"
+synth = "$synth"
+def = "$final/kriens_attn.def"
+gds = "$final/kriens_attn.gds"
 
 [[mode]]
 name = "func"

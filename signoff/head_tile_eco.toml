@@ -1,0 +1,12 @@
+include = "signoff/head_tile.toml"
+name = "head_tile-eco-$eco"
+
+[vars]
+eco = "none"
+
+# A metal-only change keeps every cell in its place, the clock tree, the
+# ports and the pins of the released layout
+[frozen]
+start = "build/head_tile/final/head_tile.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "a change made on the spare cells in metal and vias only"
