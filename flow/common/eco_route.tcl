@@ -28,6 +28,7 @@ eco_spares_touchable 1
 source $::env(ECO_EDITS)
 eco_spares_touchable 0
 set rewired 0
+set released_length 0
 foreach name $::eco_nets {
   set net [$block findNet $name]
   if { $net eq "NULL" } {
@@ -35,6 +36,7 @@ foreach name $::eco_nets {
   }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
+    incr released_length [$wire getLength]
     odb::dbWire_destroy $wire
   }
   incr rewired
@@ -58,5 +60,7 @@ foreach name $::eco_nets {
     incr length [$wire getLength]
   }
 }
-puts [format "eco: %.1f um of wire on the changed nets" [ord::dbu_to_microns $length]]
+puts [format "eco: %.1f um of wire on the changed nets, %.1f um before, %+.1f um added" \
+  [ord::dbu_to_microns $length] [ord::dbu_to_microns $released_length] \
+  [ord::dbu_to_microns [expr { $length - $released_length }]]]
 write_db $::env(OUT_ODB)
