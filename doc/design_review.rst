@@ -8,7 +8,9 @@ fix that the specification carries, and the test or run that covers it.
 "Bench" names a run of the top-level testbench. Every bench run named here
 exists and passes on the RTL. Cases 23 to 29 come from a review of the
 compact top outline by a reviewer who had only the requirements and the
-specification.
+specification, and cases 30 to 41 from a review of the section on spare
+cells and metal-only changes by a reviewer who had the same two documents,
+before the first layout with spares.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +282,105 @@ count. The cases that showed a fault:
        overflow. The write bus register, which had settled between the
        bands, was moved into the bands of pairs 1 and 2 (K8).
      - Runs K2, K3, K8
+   * - 30
+     - A fix in the APB read path at the top (a changed ID bit, a status
+       bit added to a read): the specification placed no APB logic, so the
+       nearest cluster and the wire could not be worked out. The reviewer
+       expected more than 1.3 ns of slack on ``pclk``.
+     - medium
+     - The trial change at the top is this fix. The stage found the
+       changed endpoints and the spares by itself, and the record gives
+       the clusters, the wire and the slack.
+     - Trial M2
+   * - 31
+     - A fix in the tile's key-step control: one cluster holds a delayed
+       condition (a flop and two gates) within 25 um, about 48 um of wire
+       and 700 ps of slack. A one-cycle delay of a slot condition would
+       move slot starts off the even phase, and a change at ``start``
+       rebuilds every register behind it.
+     - medium
+     - The trial change in the tile delays the layer's done flag, which
+       keeps the phase, and changes the age counter's constant. A change
+       at ``start`` was tried and stops the stage with its list of lacking
+       spares, since the patch is built per endpoint.
+     - Trial M1
+   * - 32
+     - Spare flops clocked from the start: the choice is sound, but the
+       stated cost rested on an area estimate, not on the rule.
+     - medium
+     - The specification gives the counts that the placed levels have
+       (42 spare flops in the tile, 110 at the top with 12 on ``pclk``),
+       and the flat clock figures include them.
+     - Runs T11 and S9, flat clock script
+   * - 33
+     - Clusters moved off a macro would land on its pin face and in the
+       store's channels.
+     - medium
+     - Grid points over a macro are dropped, not moved. The gap pass puts
+       clusters in the channels only where logic already stands and no
+       cluster is within four fifths of the reach.
+     - Runs T10 and R13, reach script
+   * - 34
+     - The drop with spares: tied gates and idle flops add at most about
+       0.01 points.
+     - low
+     - None needed.
+     - Runs T11 and S9
+   * - 35
+     - Used spares keep the ``spare_*`` name, so an equivalence check that
+       removed spares by name would lose the fix, and a waiver by name
+       would hide a fault on a used spare.
+     - high
+     - The equivalence check sets aside only free spares. Sign-off needed
+       no waiver for the spares at all, and its ``rtl`` and ``equiv``
+       checks prove the used ones.
+     - Trials M1 and M2
+   * - 36
+     - A spare clock gate cannot be used without a change to the clock
+       tree, and there was no spare for a recirculating select.
+     - medium
+     - The clock gate was replaced by an AO22.
+     - Runs T10 and R13
+   * - 37
+     - The reach was measured straight, while wire runs Manhattan, and only
+       on the routed DEF.
+     - medium
+     - The specification keeps the straight measure and says that a wire
+       runs up to 1.41 times as far. The reach script runs on the placed
+       and the routed DEF of both levels.
+     - Reach script on T10, R13, T11 and S9
+   * - 38
+     - At the top's first global placement the ports are not placed, so a
+       grid rule based on it leaves the port logic uncovered.
+     - medium
+     - Found in the first top layout with spares (1,569 cells beyond
+       reach). The top inserts its clusters after the second global
+       placement, and ports count as cells for the grid rule.
+     - Record "Spare cells", run R13
+   * - 39
+     - Full resynthesis can restructure logic far from the change, and a
+       simulation partner can be false.
+     - medium
+     - Synthesis of an unchanged RTL gives the same netlist, and the
+       extraction against the release reports no changed endpoint. A
+       false partner would fail the equivalence step.
+     - Trials M1 and M2
+   * - 40
+     - A change in the tile changes all four copies at the top, and the
+       stage signed off only the tile.
+     - high
+     - The specification requires the top's sign-off with the new tile
+       views and the flat checks after a tile change. The tile trial is
+       not released, so this was not run for it.
+     - None; the tile trial is not released
+   * - 41
+     - "Base layers" for ASAP7 needed a list of layers, and antenna repair
+       would add diodes.
+     - medium
+     - The base-layer check compares every layer drawn inside the cells
+       and macros except the metals and vias from M1 up. The stage adds
+       no diode, and the kit has no antenna rules in sign-off.
+     - Trials M1 and M2
 
 Cases that showed no fault: the outline is 1.4:1 on the site grid; the
 channels are 10 um; the west edge holds 527 NPU ports and ``rst_n`` against

@@ -263,6 +263,18 @@ column. All signal pins are on the north edge on M5, with the clock pin in
 its middle. The tile routes signals up to M6 and brings its supply up to
 its M7 pins.
 
+Spare cells
+-----------
+
+Spare clusters stand on a grid centred on each core, 21 x 27 um in the
+tile and 50 x 50 um at the top, wherever the grid point lies on a free row
+with logic within reach. A second pass adds clusters where logic lies
+within reach but no cluster within four fifths of it. At the top those
+stand in the store's channels and by the north-east ports, and five
+clusters reach the 56 cells of the west strip. No cluster stands on a macro or its halo. In the
+tile the 21 clusters fill the middle column and the corners beside the
+score macros. The release pictures mark each cluster in yellow.
+
 Figures
 -------
 

@@ -353,7 +353,9 @@ low. Each chain holds one clock. Chains 0 to 15 run on ``clk``, each
 through two of the tiles' 32 chains and a share of the top's own flops,
 and chain 16 holds the top's flops on ``pclk``. No chain is longer than
 2,000 flops, and none ends on the first stage of a synchronizer, whose two
-stages stay together in a chain. The final chains hold 1,717 to 1,718 flops on each ``clk`` chain and 718 on the ``pclk`` chain.
+stages stay together in a chain. With the spare flops in, the final chains of release 1.2 hold 1,733 to
+1,734 flops on each ``clk`` chain and 730 on the ``pclk`` chain, and the
+tile's eight chains 611 or 612.
 
 The chains are stitched by place in the layout, so the RTL has no chains
 and drives ``scan_out`` low. Every scan flop takes the rising edge, and
@@ -366,6 +368,45 @@ of its own at its port, which timing repair keeps (all 17 in the release 1.1
 layout). The clock gates take ``scan_en`` on their test enable, so they pass
 the clock in shift. The shift test drives both clocks and compares every
 chain of the routed netlists of both levels joined, which passed for all 17 chains on the release 1.1 layouts (49,204,088 flop states and 30,236 scan output bits compared).
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry clusters of LVT spare cells for a late fix in metal and
+vias only: 21 clusters and 357 spares in each tile, 49 clusters and 845
+spares at the top (the specification's section "Spare cells and metal-only
+changes" gives the mix and the rules). Every standard cell lies within
+25 um of a complete cluster in the tile and 50 um at the top. Spare flops
+are clocked and stitched into the scan chains, so a fix that uses one does
+not touch the clock tree or the chain order. Spares are named
+``spare_C_KIND``, their inputs are tied low and their outputs are open.
+A netlist consumer that sweeps unloaded cells must keep them.
+
+A change is made from a patch of the RTL:
+
+.. code-block:: text
+
+   make eco-head_tile ECO=eco/head_tile/NAME.patch
+   make eco-kriens_attn ECO=eco/kriens_attn/NAME.patch
+
+The stage works in ``build/eco/LEVEL/NAME``. It synthesizes the changed
+RTL, finds the endpoints whose logic changed, maps the patch onto the free
+spares within reach, rewires them on the released routed database, routes
+only the changed nets, and writes DEF, GDS, netlist and SPEF under
+``final/``. Then it checks the base layers against the release (every
+instance keeps its master, origin and orientation, and the GDS below M1 is
+unchanged) and signs the level off with ``signoff/LEVEL_eco.toml``, whose
+``[frozen]`` section holds the base layers, the clock tree, the ports, the
+pins and their order against the released DEF. If the spares cannot take
+the change, the stage stops and lists what it lacked. The change must then
+be made with new cells, which is not metal-only, and the level is signed
+off again in full.
+
+A change in the tile changes all four copies. After the tile's own
+sign-off, the top must be signed off again with the tile's new views and
+GDS, and the flat timing, the flat clock figures and the port budgets must
+be measured again. ``runs/eco_trials.rst`` records one trial at each
+level.
 
 Caveats
 -------

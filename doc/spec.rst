@@ -971,8 +971,8 @@ In the tile the clusters go in at the start of the second global
 placement, and at the top after it, since at the top's first global
 placement the ports are not placed yet and the logic of the NPU links
 sits in the middle of the hub. Either way they go in ahead of the scan
-chains. The top's west strip gets clusters only along its north edge,
-beside the hub's cells, while it holds no logic of its own.
+chains. The top's west strip holds few cells (56 in release 1.2, mostly
+buffers of the NPU links), and it gets the five clusters that reach them.
 
 .. list-table::
    :header-rows: 1
@@ -982,22 +982,23 @@ beside the hub's cells, while it holds no logic of its own.
      - Grid
      - Farthest point of a grid cell
      - Clusters
-     - Spares at placement
+     - Spares (share placed, routed)
    * - ``head_tile``
      - 25 um
      - 21 x 27 um
      - 17.1 um
      - 21
-     - 357 (1.67%)
+     - 357 (1.67%, 1.54%)
    * - ``kriens_attn``
      - 50 um
      - 50 x 50 um
      - 35.4 um
      - 49
-     - 845 (2.38%)
+     - 845 (2.38%, 2.05%)
 
-The figures are those of the placed levels of release 1.2. The reach and
-the count are measured on the placed and on the routed DEF by
+The figures are those of release 1.2. Repair adds cells after the
+clusters are in, so the share falls from placement to the routed layout.
+The reach and the count are measured on the placed and on the routed DEF by
 ``scripts/spare_reach.py``, which fails when a cell is beyond reach, a
 cluster lacks a type or the share leaves 1% to 3%.
 
@@ -1038,10 +1039,11 @@ Keeping the spares out of the function
   equivalence check of a routed netlist sets aside the free spares, those
   whose inputs are all on a low tie. A spare that a change has used keeps
   its name and is proved with the rest of the logic.
-* Sign-off reports the spare gates' constant outputs. Each such item is
-  accepted in the level's sign-off configuration by the pattern
-  ``spare_*`` alone, with its reason. A used spare no longer has a constant
-  output, and a wrongly wired one fails the equivalence check.
+* Sign-off's structure check reports nothing on the spares, since their
+  outputs drive no net, so the sign-off configurations carry no entry for
+  them. Should a later check report them, each item is accepted by the
+  pattern ``spare_*`` alone, with its reason. A wrongly wired used spare
+  fails the equivalence check.
 
 Metal-only change stage
 ~~~~~~~~~~~~~~~~~~~~~~~
