@@ -50,6 +50,7 @@ step floorplan-head_tile "${flow[@]}" check-head_tile
 {
   step place-kriens_attn "${flow[@]}" place-kriens_attn
   step floorplan-kriens_attn "${flow[@]}" check-kriens_attn
+  step spares bash -c "${flow[*]} spare-reach && python3 tests/cases/spare_reach_case.py --work $out/spare_case && python3 tests/cases/base_layers_case.py --work $out/base_case"
   step early-kriens_attn signoff run signoff/kriens_attn.toml -D "outline=${OUTLINE:-wide}" --early build/kriens_attn/place/kriens_attn.def \
     -j $lane_threads --out "$out/early-kriens_attn"
 } &
@@ -67,7 +68,7 @@ wait
 passed=0
 failed=0
 for name in function-kriens_attn function-head_tile place-head_tile equivalence-head_tile place-kriens_attn \
-  early-head_tile early-kriens_attn floorplan-head_tile floorplan-kriens_attn; do
+  early-head_tile early-kriens_attn floorplan-head_tile floorplan-kriens_attn spares; do
   if [ "$(cat "$out/status/$name" 2>/dev/null)" = PASS ]; then
     passed=$((passed + 1))
   else

@@ -7,6 +7,7 @@ ECO_NAME    = $(basename $(notdir $(ECO)))
 eco_dir     = $(BUILD)/eco/$(1)/$(ECO_NAME)
 eco_work    = $(CURDIR)/$(call eco_dir,$(1))/orfs
 eco_results = $(call eco_work,$(1))/results/asap7/$(1)/base
+PYTHON_EXE ?= python3
 setting_of  = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
 
 

@@ -1006,6 +1006,43 @@ def assign(args):
             tie_nets[tie] = output_net(tie, "H")
         return tie_nets[tie]
 
+    # A released net that now runs farther than half the reach to the patch
+    # gets a free spare buffer near its driver, at most halfway to the
+    # farthest patch pin, so that the driver's slew holds with the new wire.
+    def long_net_buffer(source, items):
+        if not source[2] or source[2].rsplit("/", 1)[0] not in places:
+            return None
+        where = place_of(source[2])
+        far = [place_of(f"{placed[item[1]][0]}/{item[2]}") for item in items
+               if item[0] == "cell" and item[1] in placed]
+        longest = max((distance(where, point) for point in far), default=0.0)
+        if longest <= reach / 2:
+            return None
+        free = [spare for master in ("BUFx4_ASAP7_75t_L", "BUFx2_ASAP7_75t_L")
+                for spare in spares.get(master, []) if spare not in used]
+        buffer = min(free, key=lambda spare: (distance(places[spare], where), spare), default=None)
+        if buffer is None or distance(places[buffer], where) > min(reach, longest / 2):
+            return None
+        used.append(buffer)
+        placed[f"buffer of {source[1]}"] = (buffer, distance(places[buffer], where))
+        return buffer
+
+    def longest_run(net):
+        source = sources.get(net)
+        if not source or source[0] != "net" or not source[2] or source[2].rsplit("/", 1)[0] not in places:
+            return 0.0
+        where = place_of(source[2])
+        return max((distance(where, place_of(f"{placed[item[1]][0]}/{item[2]}")) for item in sinks.get(net, [])
+                    if item[0] == "cell" and item[1] in placed), default=0.0)
+
+    # The longest runs take the buffers first
+    repeaters = {}
+    for net in sorted(sources, key=lambda net: (-longest_run(net), net)):
+        if longest_run(net) > reach / 2:
+            buffer = long_net_buffer(sources[net], sinks.get(net, []))
+            if buffer:
+                repeaters[net] = buffer
+
     for net in sorted(set(sources) | set(sinks)):
         source, items = sources.get(net), sinks.get(net, [])
         ports = [item for item in items if item[0] == "port"]
@@ -1016,6 +1053,10 @@ def assign(args):
         target = None
         if source[0] == "net":
             target = source[1]
+            repeater = repeaters.get(net)
+            if repeater:
+                edits.append((repeater, "A", target))
+                target = output_net(repeater, "Y")
         elif source[0] == "register":
             target = output_net(placed[source[1]][0], "QN") if source[1] in placed else None
         elif source[0] == "cell" and source[1] in placed:
