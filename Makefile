@@ -321,14 +321,17 @@ DOC_IMAGE_WIDTH_head_tile   := 500
 DOC_IMAGE_WIDTH_kriens_attn := 900
 
 .PHONY: doc-images
-doc-images: $(foreach level,$(LEVELS),doc/images/$(level)_routed.png)
+doc-images: $(foreach level,$(LEVELS),doc/images/$(level)_routed.png doc/images/$(level)_spares.png)
+
+doc/images/%_routed.png: $(BUILD)/%/final.done
+	convert $(BUILD)/$*/final/layout.png -resize $(DOC_IMAGE_WIDTH_$*)x -colors 64 -strip $@
 
 # The spare clusters are marked in yellow on a picture of the die.
-doc/images/%_routed.png: $(BUILD)/%/final.done scripts/spare_image.tcl scripts/spare_marks.py
+doc/images/%_spares.png: $(BUILD)/%/final.done scripts/spare_image.tcl scripts/spare_marks.py
 	LEFS="$(LEFS_$*)" IN_DEF=$(BUILD)/$*/final/$*.def OUT_PNG=$(BUILD)/$*/final/die.png WIDTH=2000 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/spare_image.tcl > $(BUILD)/$*/final/die.log 2>&1
 	python3 scripts/spare_marks.py $(BUILD)/$*/final/$*.def --width 2000 > $(BUILD)/$*/final/spares.draw
-	convert $(BUILD)/$*/final/die.png -fill none -stroke yellow -strokewidth 6 -draw @$(BUILD)/$*/final/spares.draw \
+	convert $(BUILD)/$*/final/die.png -fill none -stroke yellow -strokewidth 6 -draw "$$(cat $(BUILD)/$*/final/spares.draw)" \
 	  -resize $(DOC_IMAGE_WIDTH_$*)x -colors 64 -strip $@
 
 CONFIG_head_tile   := flow/head_tile/config.mk

@@ -291,7 +291,7 @@ count. The cases that showed a fault:
      - The trial change at the top is this fix. The stage found the
        changed endpoints and the spares by itself, and the record gives
        the clusters, the wire and the slack.
-     - Trial M2
+     - Trial X2
    * - 31
      - A fix in the tile's key-step control: one cluster holds a delayed
        condition (a flop and two gates) within 25 um, about 48 um of wire
@@ -303,15 +303,17 @@ count. The cases that showed a fault:
        keeps the phase, and changes the age counter's constant. A change
        at ``start`` was tried and stops the stage with its list of lacking
        spares, since the patch is built per endpoint.
-     - Trial M1
+     - Trial X1
    * - 32
      - Spare flops clocked from the start: the choice is sound, but the
        stated cost rested on an area estimate, not on the rule.
      - medium
      - The specification gives the counts that the placed levels have
        (42 spare flops in the tile, 110 at the top with 12 on ``pclk``),
-       and the flat clock figures include them.
-     - Runs T11 and S9, flat clock script
+       and the flat clock figures include them. The candidate's flat skew
+       came to 104.5 ps against 100 ps, from a late hub branch (record
+       "Release 1.2").
+     - Runs T11 and S9, flat clock script (failed)
    * - 33
      - Clusters moved off a macro would land on its pin face and in the
        store's channels.
@@ -334,7 +336,7 @@ count. The cases that showed a fault:
      - The equivalence check sets aside only free spares. Sign-off needed
        no waiver for the spares at all, and its ``rtl`` and ``equiv``
        checks prove the used ones.
-     - Trials M1 and M2
+     - Trials X1 and X2
    * - 36
      - A spare clock gate cannot be used without a change to the clock
        tree, and there was no spare for a recirculating select.
@@ -364,7 +366,7 @@ count. The cases that showed a fault:
      - Synthesis of an unchanged RTL gives the same netlist, and the
        extraction against the release reports no changed endpoint. A
        false partner would fail the equivalence step.
-     - Trials M1 and M2
+     - Trials X1 and X2
    * - 40
      - A change in the tile changes all four copies at the top, and the
        stage signed off only the tile.
@@ -380,7 +382,7 @@ count. The cases that showed a fault:
      - The base-layer check compares every layer drawn inside the cells
        and macros except the metals and vias from M1 up. The stage adds
        no diode, and the kit has no antenna rules in sign-off.
-     - Trials M1 and M2
+     - Trials X1 and X2
 
 Cases that showed no fault: the outline is 1.4:1 on the site grid; the
 channels are 10 um; the west edge holds 527 NPU ports and ``rst_n`` against

@@ -353,7 +353,7 @@ low. Each chain holds one clock. Chains 0 to 15 run on ``clk``, each
 through two of the tiles' 32 chains and a share of the top's own flops,
 and chain 16 holds the top's flops on ``pclk``. No chain is longer than
 2,000 flops, and none ends on the first stage of a synchronizer, whose two
-stages stay together in a chain. With the spare flops in, the final chains of release 1.2 hold 1,733 to
+stages stay together in a chain. With the spare flops in, the final chains of the release 1.2 candidate hold 1,733 to
 1,734 flops on each ``clk`` chain and 730 on the ``pclk`` chain, and the
 tile's eight chains 611 or 612.
 
@@ -435,3 +435,9 @@ every project check passes on those layouts, with an empty
 ``signoff/pending``. The top's final global route had no overflow, and
 detailed routing ended with no violation. The sign-off command's release
 bars (``--release``) passed at both levels on the release build.
+
+The release 1.2 candidate, with spare cells in both levels (commit
+e8f6ba0), signed off at both levels in its clean run, but its flat clock
+skew came to 104.5 ps against 100 ps, so it was not released
+(``runs/release_1_2.rst``). Its hand-off views were not written. The
+hand-off of release 1.1 holds no spare cells.

@@ -971,7 +971,7 @@ In the tile the clusters go in at the start of the second global
 placement, and at the top after it, since at the top's first global
 placement the ports are not placed yet and the logic of the NPU links
 sits in the middle of the hub. Either way they go in ahead of the scan
-chains. The top's west strip holds few cells (56 in release 1.2, mostly
+chains. The top's west strip holds few cells (56 in the release 1.2 candidate, mostly
 buffers of the NPU links), and it gets the five clusters that reach them.
 
 .. list-table::
@@ -996,7 +996,7 @@ buffers of the NPU links), and it gets the five clusters that reach them.
      - 49
      - 845 (2.38%, 2.05%)
 
-The figures are those of release 1.2. Repair adds cells after the
+The figures are those of the release 1.2 candidate. Repair adds cells after the
 clusters are in, so the share falls from placement to the routed layout.
 The reach and the count are measured on the placed and on the routed DEF by
 ``scripts/spare_reach.py``, which fails when a cell is beyond reach, a

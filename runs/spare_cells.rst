@@ -6,7 +6,7 @@ section "Spare cells and metal-only changes" gives them. The clusters are
 placed by ``flow/common/spares.tcl``, and ``scripts/spare_reach.py``
 measures their reach, contents and share on a DEF. These runs were made on
 commits 93d0d2a to e8f6ba0 in one working build, on 8 threads. The last of
-them (layouts T10 and R13) equals release 1.2's, which rebuilt them from a
+them (layouts T10 and R13) equals the release 1.2 candidate's, rebuilt from a
 clean clone.
 
 Placement trials
@@ -44,7 +44,7 @@ within 22.3 um of a complete cluster. The top took five trials:
        wherever logic lies within reach and no cluster within 40 um.
    * - Gap pass
      - tile 21 clusters, top 49 clusters, every cell within reach
-     - The layouts of release 1.2.
+     - The layouts of the release 1.2 candidate.
 
 The first gap pass placed 123 clusters in the tile and 264 at the top
 (9.0% and 11.5% of the cells, which the reach script failed), because it
