@@ -56,8 +56,11 @@ register at 451.0 ps to the hub's capture registers of tile 0's group at
 hub branch 10.6 ps after the tile sinks' mean of 448.7 ps (release 1.1:
 8.4 ps after 449.4 ps). The balance only delays early branches, so a late
 branch sets the skew, and 5% variation on about 450 ps of insertion adds
-the rest. The spares changed the hub's placement and put 110 more flops on
-its tree. Which of the two made that branch late was not determined.
+the rest. The latest sink's leaf (``clknet_leaf_7__11168_``) drives 30 capture
+registers of tile 0's group behind the capture clock gate, and no spare.
+The spares changed the hub's placement and put 110 more flops on its tree,
+and the gated branch came out late. Why this branch moved was not
+determined further.
 
 Two ways to close it are open: delay every other branch and the tiles'
 feeds by the late branch's excess in the balance, or rebuild the late

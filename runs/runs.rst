@@ -574,6 +574,66 @@ tiles.
      - 4
      - --
      - compact outline not routed
+   * - T10
+     - head_tile
+     - 93d0d2a to e8f6ba0, spare cells (working build)
+     - GDS and whole sign-off: SIGNOFF PASS
+     - +26.4 (SS)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 19,447 synthesized, 23,227 placed, 357 spares
+   * - R13, S8
+     - kriens_attn
+     - 93d0d2a to e8f6ba0, spare cells (working build)
+     - GDS and whole sign-off: every check but ``record`` (rows of release 1.1)
+     - +97.0 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 24,648 synthesized, 41,178 placed, 845 spares
+   * - T11
+     - head_tile
+     - e8f6ba0, release 1.2 run from a clean clone (layout T10 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS
+     - +26.4 (SS)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - same GDS as T10
+   * - S9
+     - kriens_attn
+     - e8f6ba0, release 1.2 run from a clean clone (layout R13 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS; flat clock skew 104.5 ps failed
+     - +97.0 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - same GDS as R13
+   * - X1
+     - head_tile
+     - ca03c65, metal-only trial on T10
+     - whole sign-off with ``[frozen]``, recorded: SIGNOFF PASS
+     - +26.5 (SS)
+     - 0
+     - +8.2 (FF)
+     - --
+     - 0
+     - 18 spares used, +425.3 um of wire
+   * - X2
+     - kriens_attn
+     - ca03c65, metal-only trial on R13
+     - @X2STAGE@
+     - +97.2 (SS)
+     - 0
+     - +7.5 (FF)
+     - --
+     - 0
+     - 32 spares used, +2,519.3 um of wire
 
 RTL freeze
 ----------
@@ -614,3 +674,9 @@ Records of the runs that decided something:
 * Compact top: K1 to K15, three smaller outlines judged at the final
   global route, none with zero overflow, in the record "Compact top
   outline".
+* Spare cells: T10 and R13 with S8, the placement trials and the rules
+  that place the clusters, in the record "Spare cells".
+* Release 1.2: T11 and S9 from one ``make signoff`` of a clean clone,
+  stopped at the flat clock skew, in the record "Release 1.2".
+* Metal-only changes: X1 and X2, one trial at each level, in the record
+  "Metal-only change trials".
