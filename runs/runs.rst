@@ -627,7 +627,7 @@ tiles.
    * - X2
      - kriens_attn
      - ca03c65, metal-only trial on R13
-     - @X2STAGE@
+     - whole sign-off with ``[frozen]``, recorded: fails only bench, gatesim, coverage and mutants (the ID value changed on purpose) and levels (tile run in another folder)
      - +97.2 (SS)
      - 0
      - +7.5 (FF)

@@ -13,6 +13,20 @@ head_tile,setup_slack_ns,0.026441
 head_tile,synth_cells,19447
 head_tile,timed_endpoints,21368
 head_tile,wire_length_um,176339
+head_tile-eco-head_tile_trial,bench_bank_latency_cycles,6
+head_tile-eco-head_tile_trial,bench_layer_cycles,88764
+head_tile-eco-head_tile_trial,cell_area_um2,3629.37
+head_tile-eco-head_tile_trial,core_area_um2,17503.3
+head_tile-eco-head_tile_trial,die_area_um2,18114.8
+head_tile-eco-head_tile_trial,excepted_endpoints,0
+head_tile-eco-head_tile_trial,exceptions,2
+head_tile-eco-head_tile_trial,hold_slack_ns,0.008196
+head_tile-eco-head_tile_trial,period_ns,0.909
+head_tile-eco-head_tile_trial,power_mw,54.8693
+head_tile-eco-head_tile_trial,setup_slack_ns,0.026505
+head_tile-eco-head_tile_trial,synth_cells,19860
+head_tile-eco-head_tile_trial,timed_endpoints,21370
+head_tile-eco-head_tile_trial,wire_length_um,176764
 kriens_attn,bench_bank_latency_cycles,6
 kriens_attn,bench_layer_cycles,88764
 kriens_attn,cell_area_um2,6243.13
@@ -28,17 +42,18 @@ kriens_attn,setup_slack_ns,0.097024
 kriens_attn,synth_cells,24648
 kriens_attn,timed_endpoints,41017
 kriens_attn,wire_length_um,1.03177e+06
-head_tile-eco-head_tile_trial,bench_bank_latency_cycles,6
-head_tile-eco-head_tile_trial,bench_layer_cycles,88764
-head_tile-eco-head_tile_trial,cell_area_um2,3629.37
-head_tile-eco-head_tile_trial,core_area_um2,17503.3
-head_tile-eco-head_tile_trial,die_area_um2,18114.8
-head_tile-eco-head_tile_trial,excepted_endpoints,0
-head_tile-eco-head_tile_trial,exceptions,2
-head_tile-eco-head_tile_trial,hold_slack_ns,0.008196
-head_tile-eco-head_tile_trial,period_ns,0.909
-head_tile-eco-head_tile_trial,power_mw,54.8693
-head_tile-eco-head_tile_trial,setup_slack_ns,0.026505
-head_tile-eco-head_tile_trial,synth_cells,19860
-head_tile-eco-head_tile_trial,timed_endpoints,21370
-head_tile-eco-head_tile_trial,wire_length_um,176764
+kriens_attn-eco-kriens_attn_trial,bench_bank_latency_cycles,6
+kriens_attn-eco-kriens_attn_trial,bench_layer_cycles,88764
+kriens_attn-eco-kriens_attn_trial,cell_area_um2,6243.13
+kriens_attn-eco-kriens_attn_trial,core_area_um2,198652
+kriens_attn-eco-kriens_attn_trial,die_area_um2,200610
+kriens_attn-eco-kriens_attn_trial,excepted_endpoints,1586
+kriens_attn-eco-kriens_attn_trial,exceptions,12
+kriens_attn-eco-kriens_attn_trial,hold_slack_ns,0.007462
+kriens_attn-eco-kriens_attn_trial,max_delays_ns,10.909
+kriens_attn-eco-kriens_attn_trial,period_ns,0.909
+kriens_attn-eco-kriens_attn_trial,power_mw,76.8319
+kriens_attn-eco-kriens_attn_trial,setup_slack_ns,0.097157
+kriens_attn-eco-kriens_attn_trial,synth_cells,25095
+kriens_attn-eco-kriens_attn_trial,timed_endpoints,41019
+kriens_attn-eco-kriens_attn_trial,wire_length_um,1.03429e+06
