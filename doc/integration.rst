@@ -353,9 +353,10 @@ low. Each chain holds one clock. Chains 0 to 15 run on ``clk``, each
 through two of the tiles' 32 chains and a share of the top's own flops,
 and chain 16 holds the top's flops on ``pclk``. No chain is longer than
 2,000 flops, and none ends on the first stage of a synchronizer, whose two
-stages stay together in a chain. With the spare flops in, the final chains of the release 1.2 candidate hold 1,733 to
-1,734 flops on each ``clk`` chain and 730 on the ``pclk`` chain, and the
-tile's eight chains 611 or 612.
+stages stay together in a chain. With the spare flops in, the final
+chains of the release 1.2 candidate hold 1,733 to 1,734 flops on each
+``clk`` chain and 730 on the ``pclk`` chain, and the tile's eight chains
+611 or 612.
 
 The chains are stitched by place in the layout, so the RTL has no chains
 and drives ``scan_out`` low. Every scan flop takes the rising edge, and

@@ -971,8 +971,9 @@ In the tile the clusters go in at the start of the second global
 placement, and at the top after it, since at the top's first global
 placement the ports are not placed yet and the logic of the NPU links
 sits in the middle of the hub. Either way they go in ahead of the scan
-chains. The top's west strip holds few cells (56 in the release 1.2 candidate, mostly
-buffers of the NPU links), and it gets the five clusters that reach them.
+chains. The top's west strip holds few cells (56 in the release 1.2
+candidate, mostly buffers of the NPU links), and it gets the five clusters
+that reach them.
 
 .. list-table::
    :header-rows: 1
