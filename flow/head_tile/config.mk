@@ -81,7 +81,11 @@ export SKIP_REPORT_METRICS   = 1
 # came 21.2 ps apart, for 23 ps more insertion (run E1).
 export CTS_ARGS               = -max_skew 10 -buf_list "$(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)"
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(DESIGN_DIR)/../common/cts_repair.tcl
+# A buffer at the clk pin drives the wire to the tree's root
+# (clock_input.tcl), so that the tile's insertion does not depend on what
+# drives the pin.
+export POST_CTS_TCL           = $(DESIGN_DIR)/clock_input.tcl
+export CLOCK_INPUT_BUFFER     = BUFx12f_ASAP7_75t_SL
 
 # Hold inside the tile reads 4 to 6 ps better than in flat timing of the top.
 export HOLD_SLACK_MARGIN      = 6

@@ -8,6 +8,8 @@
 # tolerance. Arrivals are nominal, at the slow corner, with the derates off.
 # clock_balance.tcl runs this on placement estimates once the tree is built,
 # and clock_rebalance.tcl again on the first global route's wires.
+# clock_trim.tcl measures the same branches on the extracted wires of the
+# detailed route.
 
 proc balance_block {} {
   return [ord::get_db_block]
@@ -128,7 +130,9 @@ proc balance_find_branches {} {
 
 # Each branch's offset: how much earlier than the tile sinks its sinks come
 proc balance_measure {} {
-  estimate_parasitics -$::balance_parasitics
+  if { $::balance_parasitics ne "extracted" } {
+    estimate_parasitics -$::balance_parasitics
+  }
   set tiles {}
   foreach tile {0 1 2 3} {
     lappend tiles [[balance_inst u_tile$tile] findITerm clk]

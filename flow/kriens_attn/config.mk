@@ -126,14 +126,18 @@ export CLOCK_TRUNK_STEP        = 100
 export CTS_TREE_ARGS           = -max_skew 20 -buf_list "$(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)"
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(DESIGN_DIR)/clock_balance.tcl
-export CLOCK_DELAY_BUFFER      = BUFx2_ASAP7_75t_SL
+# The delay buffers are LVT, so that the trim after detailed routing
+# (clock_trim.tcl) can make each of them faster or slower.
+export CLOCK_DELAY_BUFFER      = BUFx2_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 10
 
 # Mean clock arrival at the tile's sinks from its clock pin, slow corner,
-# from the tile's sign-off (run T6: 182.9 ps). In the flat timing of run R9
-# the tile's sinks came 183.0 ps after its first clock buffer; with 168.5 ps
-# set there, the hub's sinks came 23 ps before the tiles'.
-export TILE_CLOCK_INSERTION    = 182.9
+# nominal. In the flat timing of run R14 the tile's registers came 182.6 ps
+# after the tile's clock input buffer, with 183.5 ps set here. Without that
+# buffer the tile's insertion fell to about 171 ps behind the top's pin
+# buffer, and 182.9 ps set here put the hub's registers 11 ps after the
+# tiles' (release 1.2 candidate).
+export TILE_CLOCK_INSERTION    = 183.5
 
 # Hold inside a tile reads 4 to 6 ps worse in flat timing than in the tile's
 # own view, and the tile keeps that margin. The top keeps its own.
@@ -144,5 +148,9 @@ export HOLD_SLACK_MARGIN       = 5
 # (clock_rebalance.tcl) before the stage's own route and repairs.
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/clock_rebalance.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_final.tcl
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/route_repair.tcl
+# After detailed routing the hub's branches are trimmed to the tile sinks'
+# mean on the extracted wires (clock_trim.tcl), and timing is repaired on
+# the trimmed tree.
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/detail_route_end.tcl
+export CLOCK_TRIM_TOLERANCE  = 3
 export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
