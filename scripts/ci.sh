@@ -50,7 +50,8 @@ step floorplan-head_tile "${flow[@]}" check-head_tile
 {
   step place-kriens_attn "${flow[@]}" place-kriens_attn
   step floorplan-kriens_attn "${flow[@]}" check-kriens_attn
-  step spares bash -c "${flow[*]} spare-reach && python3 tests/cases/spare_reach_case.py --work $out/spare_case && python3 tests/cases/base_layers_case.py --work $out/base_case"
+  step spares bash -c "${flow[*]} spare-reach && python3 tests/cases/spare_reach_case.py --work $out/spare_case && python3 tests/cases/base_layers_case.py --work $out/base_case \
+    && python3 tests/cases/eco_net_case.py --work $out/eco_net_case"
   step early-kriens_attn signoff run signoff/kriens_attn.toml -D "outline=${OUTLINE:-wide}" --early build/kriens_attn/place/kriens_attn.def \
     -j $lane_threads --out "$out/early-kriens_attn"
 } &

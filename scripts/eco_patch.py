@@ -519,31 +519,59 @@ def random_source(seed):
     return value_of
 
 
+def counted(number, word):
+    return f"{number} {word}{'' if number == 1 else 's'}"
+
+
 def endpoint_text(key):
     name, pin = key
     return pin if name is None else f"{name}/{pin}"
 
 
 # EXTRACT
+def changed_index(changed, clocks_changed):
+    """A net of the changed netlist for each simulated value, the first by name."""
+    index = {}
+    for net in sorted(changed.values, reverse=True):
+        if net not in clocks_changed:
+            index[changed.values[net]] = net
+    return index
+
+
+def partner_choices(released, clocks_released):
+    """Released nets of each simulated value, best first: logic drivers, then flops, then the rest."""
+    outputs = {bit for bit, direction in released.ports.items() if direction == "output"}
+    choices = defaultdict(list)
+    for net in sorted(released.values):
+        value = released.values[net]
+        name = released.driver.get(net, (None,))[0]
+        if value in (0, MASK) or net in clocks_released or net in outputs or net not in released.driver:
+            continue
+        if name is not None and SPARE.match(name):
+            continue
+        choices[value].append((net, {"logic": 0, "flop": 1}.get(released.kind(name), 2)))
+    for entries in choices.values():
+        entries.sort(key=lambda entry: entry[1])
+    return choices
+
+
 class Patcher:
-    def __init__(self, released, changed, clocks_released, clocks_changed):
+    """Nets of the changed netlist rebuilt over released nets, leaving out the nets that a patch drives or moves."""
+
+    def __init__(self, released, changed, choices, clocks_changed, excluded=frozenset(), index=None):
         self.released, self.changed = released, changed
         self.clocks_changed = clocks_changed
-        outputs = {bit for bit, direction in released.ports.items() if direction == "output"}
-        ranked = {}
-        for net in sorted(released.values):
-            value = released.values[net]
-            name = released.driver.get(net, (None,))[0]
-            if value in (0, MASK) or net in clocks_released or net in outputs or net not in released.driver:
-                continue
-            if name is not None and SPARE.match(name):
-                continue
-            rank = {"logic": 0, "flop": 1}.get(released.kind(name), 2)
-            if value not in ranked or rank < ranked[value][0]:
-                ranked[value] = (rank, net)
-        self.partners = {value: net for value, (_, net) in ranked.items()}
+        self.partners = {value: entries[0][0] for value, entries in choices.items()}
+        for net in excluded:
+            value = released.values.get(net)
+            if value in choices and self.partners.get(value) == net:
+                others = [other for other, _ in choices[value] if other not in excluded]
+                if others:
+                    self.partners[value] = others[0]
+                else:
+                    del self.partners[value]
         self.resolved = {}
-        self.changed_index = None
+        self.changed_index = index
         self.simulated_constants = set()
 
     def resolve(self, net):
@@ -582,16 +610,20 @@ class Patcher:
     def size(self, cells):
         return sum(1 for name in cells if self.changed.cells[name] is not ASSIGN)
 
+    def weight(self, form):
+        """Two-input gates that a patch form needs, roughly: a cell of n inputs counts n - 1."""
+        (kind, _, term), cells, _ = form
+        gates = sum(max(1, len(self.changed.inputs(name)) - 1) for name in cells
+                    if self.changed.cells[name] is not ASSIGN)
+        return gates + (0 if kind == "cone" else 2 if term[0] == "and2" else 1)
+
     def difference_term(self, difference):
         """A net whose value is the difference or its complement: released first, else a net of the changed netlist."""
         for value, inverted in ((difference, False), (difference ^ MASK, True)):
             if value in self.partners:
                 return ("net", self.partners[value], inverted), set()
         if self.changed_index is None:
-            self.changed_index = {}
-            for net in sorted(self.changed.values, reverse=True):
-                if net not in self.clocks_changed:
-                    self.changed_index[self.changed.values[net]] = net
+            self.changed_index = changed_index(self.changed, self.clocks_changed)
         for value, inverted in ((difference, False), (difference ^ MASK, True)):
             if value in self.changed_index:
                 net = self.changed_index[value]
@@ -613,6 +645,248 @@ class Patcher:
                 if first[3] & second[3] == difference:
                     return ("and2", first[1], first[2], second[1], second[2]), set()
         return None, None
+
+
+def patch_form(patcher, old_value, net, inverted=False):
+    """The cheaper of a net's own cone and the released net of the old value corrected by one gate."""
+    cells = patcher.cone(net)
+    best = (("cone", net, inverted), cells, patcher.size(cells))
+    if not cells or old_value not in patcher.partners:
+        return best
+    new_value = patcher.changed.values[net] ^ (MASK if inverted else 0)
+    difference = old_value ^ new_value
+    term, term_cells = patcher.difference_term(difference)
+    cost = 2 if term and term[0] == "and2" else 1
+    if term and patcher.size(term_cells) + cost <= best[2]:
+        operation = "or" if old_value & difference == 0 else "and" if new_value & difference == 0 else "xor"
+        best = ((operation, patcher.partners[old_value], term), term_cells, patcher.size(term_cells) + cost)
+    return best
+
+
+def plan_form(plan, patcher, value):
+    """A patch for a driven net: a net of the changed netlist, or the old value and a released net through one gate."""
+    if plan[0] == "target":
+        return patch_form(patcher, value, *plan[1:])
+    operation, net, inverted = plan[1:]
+    if value not in patcher.partners or patcher.partners.get(patcher.released.values[net]) != net:
+        raise Failure(f"released net {net} is in the fanout of a driven net")
+    return (operation, patcher.partners[value], ("net", net, inverted)), set(), 1
+
+
+# NETS WHERE THE CHANGE ENTERS
+# A released net N may be driven by a patch that computes a new value T.
+# Since N holds either its old value v or its complement in each pattern, an
+# endpoint then reads e(v) where T equals v and e(~v) elsewhere, so one
+# simulation of N's fanout with N inverted gives every endpoint's
+# sensitivity, and from it the flips of N that correct the changed endpoints
+# without moving the others. T is looked for among the nets of the changed
+# netlist that agree with those flips wherever an endpoint can see N.
+SHORT = (1 << 2048) - 1
+TARGETS = 12
+ROUNDS = 4
+
+# A net driven for one endpoint alone would only move that endpoint's patch
+# away from its pin, where the spares were counted, so it must serve two.
+SHARED = 2
+
+
+class NetSearch:
+    def __init__(self, released, changed, old, new, clocks_released, choices, make_patcher, endpoint_weight):
+        self.released, self.changed, self.old = released, changed, old
+        self.make_patcher = make_patcher
+        self.endpoint_weight = endpoint_weight
+        self.clocks = clocks_released
+        self.rank = {name: index for index, name in enumerate(released.order())}
+        self.values = dict(released.values)
+        self.keys_of = defaultdict(list)
+        for key, net in old.items():
+            self.keys_of[net].append(key)
+        self.wanted = {key: changed.values.get(new[key], 0) if key in new else released.values.get(net, 0)
+                       for key, net in old.items()}
+        self.outputs = {bit for bit, direction in released.ports.items() if direction == "output"}
+        clocks_changed = changed.clock_nets()
+        self.short = [(net, value & SHORT) for net, value in sorted(changed.values.items())
+                      if value not in (0, MASK) and net not in clocks_changed]
+        self.partner_shorts = [(entries[0][0], value & SHORT) for value, entries in choices.items()]
+        self.cones = {}
+        self.chosen = []
+        self.excluded = set()
+        self.tried = 0
+
+    def value(self, net):
+        return self.values.get(net, 0)
+
+    def delta(self, key):
+        return self.value(self.old[key]) ^ self.wanted[key]
+
+    def usable(self, net):
+        name, _ = self.released.driver.get(net, (None, None))
+        if self.released.kind(name) != "logic" or name.startswith("assign#") or SPARE.match(name):
+            return False
+        if net in self.clocks or net in self.outputs or self.value(net) in (0, MASK):
+            return False
+        return bool(self.released.inputs(name)) and net not in self.excluded
+
+    def fan_in(self, net):
+        if net not in self.cones:
+            nets, stack = set(), [net]
+            while stack:
+                net_in = stack.pop()
+                name = self.released.driver.get(net_in, (None,))[0]
+                if net_in in nets or self.released.kind(name) != "logic":
+                    continue
+                nets.add(net_in)
+                stack += [other for _, other in self.released.inputs(name)]
+            self.cones[net] = nets
+        return self.cones[net]
+
+    def fanout(self, net):
+        cells, reached, stack = set(), {net}, [net]
+        while stack:
+            for name, _ in self.released.loads.get(stack.pop(), ()):
+                if name is None or name in cells or self.released.kind(name) != "logic":
+                    continue
+                cells.add(name)
+                for pin, out in self.released.pins[name].items():
+                    if self.released.driver.get(out) == (name, pin) and out not in reached:
+                        reached.add(out)
+                        stack.append(out)
+        return sorted(cells, key=self.rank.get), reached
+
+    def resimulate(self, forced, cells):
+        local = dict(forced)
+
+        def level(net):
+            return local[net] if net in local else self.values.get(net, 0)
+
+        for name in cells:
+            pins = self.released.pins[name]
+            for pin, function, names in self.released.cells[name].entries:
+                out = pins.get(pin)
+                if out is not None and out not in forced:
+                    local[out] = function(MASK, *(level(pins.get(arg)) for arg in names))
+        return local
+
+    def targets(self, wanted, care):
+        """Nets of the changed netlist, or their complements, equal to the wanted value wherever it is cared for."""
+        found = []
+        short_wanted, short_care = wanted & SHORT, care & SHORT
+        for net, short in self.short:
+            for inverted in (False, True):
+                if ((short ^ short_wanted ^ (SHORT if inverted else 0)) & short_care) == 0:
+                    full = self.changed.values[net] ^ (MASK if inverted else 0)
+                    if (full ^ wanted) & care == 0:
+                        found.append((net, inverted))
+        return found
+
+    def attempt(self, net, remaining):
+        """The best patch of one net for as many remaining endpoints as it can correct, or None."""
+        cells, reached = self.fanout(net)
+        keys = [key for other in reached for key in self.keys_of.get(other, ())]
+        if not any(key in remaining for key in keys) or any(found["net"] in reached for found in self.chosen):
+            return None
+        self.tried += 1
+        value = self.value(net)
+        flipped = self.resimulate({net: MASK ^ value}, cells)
+        sensitive = {key: flipped[self.old[key]] ^ self.value(self.old[key]) for key in keys}
+        deltas = {key: self.delta(key) for key in keys}
+        forbidden = 0
+        for key in keys:
+            if not deltas[key]:
+                forbidden |= sensitive[key]
+        fixed = [key for key in keys if key in remaining and deltas[key] & ~sensitive[key] == 0
+                 and deltas[key] & forbidden == 0]
+        while fixed:
+            flips = 0
+            for key in fixed:
+                flips |= deltas[key]
+            consistent = [key for key in fixed if flips & sensitive[key] == deltas[key]]
+            if len(consistent) == len(fixed):
+                break
+            fixed = consistent
+        if len(fixed) < SHARED:
+            return None
+        care = forbidden
+        for key in fixed:
+            care |= sensitive[key]
+
+        # Each target is checked by simulation and costed as a patch
+        patcher = self.make_patcher(self.excluded | (reached - {net}))
+        wanted = value ^ flips
+        plans = [("correct", *found) for found in self.corrections(value, wanted, care, patcher)]
+        plans += [("target", *found) for found in self.targets(wanted, care)[:TARGETS]]
+        best = None
+        for plan in plans:
+            result = self.resimulate({net: self.plan_value(plan, value)}, cells)
+            if any(result[self.old[key]] != self.wanted[key] for key in fixed) or \
+                    any(result[self.old[key]] != self.value(self.old[key]) for key in keys if not deltas[key]):
+                continue
+            try:
+                form = plan_form(plan, patcher, value)
+            except Failure:
+                continue
+            size = max(patcher.weight(form), 1)
+            if size >= sum(self.endpoint_weight[key] for key in fixed):
+                continue
+            if best is None or size < best["size"]:
+                best = {"net": net, "plan": plan, "size": size, "fixed": fixed, "result": result,
+                        "reached": reached}
+        return best
+
+    def plan_value(self, plan, value):
+        if plan[0] == "target":
+            return self.changed.values[plan[1]] ^ (MASK if plan[2] else 0)
+        operation, net, inverted = plan[1:]
+        term = self.released.values[net] ^ (MASK if inverted else 0)
+        return {"and": value & ~term, "or": value | term, "xor": value ^ term}[operation]
+
+    def corrections(self, value, wanted, care, patcher):
+        """Released nets that give the wanted value with the old one through a single AND, OR or XOR."""
+        found = []
+        short_value, short_wanted, short_care = value & SHORT, wanted & SHORT, care & SHORT
+        for net, short in self.partner_shorts:
+            for inverted in (False, True):
+                term = short ^ (SHORT if inverted else 0)
+                for operation, result in (("and", short_value & ~term), ("or", short_value | term),
+                                          ("xor", short_value ^ term)):
+                    if (result ^ short_wanted) & short_care == 0:
+                        found.append((operation, net, inverted))
+        checked = []
+        for operation, net, inverted in found:
+            full = self.plan_value(("correct", operation, net, inverted), value)
+            if (full ^ wanted) & care == 0 and patcher.partners.get(self.released.values[net]) == net:
+                checked.append((operation, net, inverted))
+                if len(checked) == TARGETS:
+                    break
+        return checked
+
+    def search(self, changes):
+        remaining = {key for key in changes if key in self.old}
+        while remaining and len(self.chosen) < ROUNDS:
+            counts = defaultdict(int)
+            for key in remaining:
+                for net in self.fan_in(self.old[key]):
+                    counts[net] += 1
+            best = None
+            for net in sorted((net for net in counts if self.usable(net)), key=lambda net: (-counts[net], net)):
+                if best and counts[net] < len(best["fixed"]):
+                    break
+                found = self.attempt(net, remaining)
+                if found and (best is None or (-len(found["fixed"]), found["size"]) <
+                              (-len(best["fixed"]), best["size"])):
+                    best = found
+            if best is None:
+                break
+            self.values.update(best["result"])
+            self.chosen.append(best)
+            self.excluded |= best["reached"] - {best["net"]}
+            remaining = {key for key in remaining if self.delta(key)}
+            remaining |= {key for key in self.old if self.delta(key) and key in changes}
+        moved = [key for key in self.old if self.delta(key) and key not in changes]
+        if moved:
+            raise Failure(f"the patch of internal nets moves {len(moved)} endpoints that did not change, "
+                          f"such as {endpoint_text(moved[0])}")
+        return remaining
 
 
 def extract(args):
@@ -650,30 +924,67 @@ def extract(args):
     if not changes:
         raise Failure("no endpoint changed")
 
-    # PATCH
+    # PATCH FOR EACH ENDPOINT
     # An endpoint takes its own cone, or the old net corrected by one gate where the difference is a known net.
-    patcher = Patcher(released, changed, clocks_released, clocks_changed)
-    chosen = {}
-    for key in changes:
-        net = new[key]
-        cells = patcher.cone(net)
-        chosen[key] = (("cone", net, None), cells, patcher.size(cells))
-        old_value = released.values.get(old.get(key))
-        if not cells or key[0] is None or old_value not in patcher.partners:
-            continue
-        new_value = changed.values[net]
-        difference = old_value ^ new_value
-        term, term_cells = patcher.difference_term(difference)
-        cost = 2 if term and term[0] == "and2" else 1
-        if term and patcher.size(term_cells) + cost <= patcher.size(cells):
-            operation = "or" if old_value & difference == 0 else "and" if new_value & difference == 0 else "xor"
-            chosen[key] = ((operation, patcher.partners[old_value], term), term_cells, patcher.size(term_cells) + cost)
+    choices = partner_choices(released, clocks_released)
+    index = changed_index(changed, clocks_changed)
 
-    write_patch(args, patcher, changes, old, chosen)
+    def make_patcher(excluded=frozenset()):
+        return Patcher(released, changed, choices, clocks_changed, excluded, index)
+
+    def endpoint_forms(patcher, keys, values):
+        return {key: patch_form(patcher, None if key[0] is None else values.get(old.get(key)), new[key])
+                for key in keys}
+
+    patcher = make_patcher()
+    chosen = endpoint_forms(patcher, changes, released.values)
+    endpoint_weight = {key: patcher.weight(form) for key, form in chosen.items()}
+    endpoint_size = sum(endpoint_weight.values())
+    nets = []
+    if args.method == "endpoint":
+        reason = "the internal net method was turned off"
+    else:
+        # PATCH AT INTERNAL NETS
+        search = NetSearch(released, changed, old, new, clocks_released, choices, make_patcher, endpoint_weight)
+        reason = None
+        try:
+            remaining = search.search(changes)
+        except Failure as failure:
+            search.chosen, reason = [], f"the internal net search failed ({failure})"
+        if search.chosen:
+            # The patches are built again without every net that a driven net reaches
+            fixed = [key for key in changes if key in old and key not in remaining]
+            net_patcher = make_patcher(search.excluded)
+            try:
+                nets = [(found["net"], plan_form(found["plan"], net_patcher, released.values[found["net"]]),
+                         found["fixed"]) for found in search.chosen]
+                rest = [key for key in changes if key not in fixed]
+                rest_forms = endpoint_forms(net_patcher, rest, search.values)
+            except Failure as failure:
+                nets, reason = [], f"the patch of the internal nets does not hold together ({failure})"
+        elif reason is None:
+            reason = (f"no internal net corrects {SHARED} or more changed endpoints with fewer gates than their "
+                      f"own patches ({search.tried} nets simulated)")
+        if nets:
+            net_size = sum(max(net_patcher.weight(form), 1) for _, form, _ in nets) + \
+                sum(net_patcher.weight(form) for form in rest_forms.values())
+            described = f"{counted(len(nets), 'internal net')} for {counted(len(fixed), 'endpoint')}"
+            if net_size < endpoint_size:
+                reason = (f"{described}, {counted(net_size, 'gate')} against {endpoint_size} for each endpoint alone "
+                          f"({search.tried} nets simulated)")
+                patcher, chosen, changes = net_patcher, rest_forms, rest
+            else:
+                reason = (f"each endpoint alone takes {counted(endpoint_size, 'gate')}, {described} would take "
+                          f"{net_size}")
+                nets = []
+    method = "endpoint" if not nets else "net and endpoint" if any(key in old for key in changes) else "net"
+    print(f"method: {method}, {reason}")
+
+    write_patch(args, patcher, changes, old, chosen, nets, method, reason)
     print(f"extract took {time.time() - started:.1f} s")
 
 
-def write_patch(args, patcher, changes, old, chosen):
+def write_patch(args, patcher, changes, old, chosen, nets, method, reason):
     changed = patcher.changed
     inputs, registers, local = {}, {}, {}
 
@@ -695,26 +1006,26 @@ def write_patch(args, patcher, changes, old, chosen):
             return port_of(found) if found[2] else invert(port_of(found))
         return local.setdefault(net, f"n_{len(local)}")
 
+    def expression_of(form, net, term):
+        if form == "cone":
+            return invert(operand(net)) if term else operand(net)
+        if term[0] == "and2":
+            first = port_of(("net", term[1]))
+            second = port_of(("net", term[3]))
+            other = f"({invert(first) if term[2] else first} & {invert(second) if term[4] else second})"
+        else:
+            other = operand(term[1]) if term[0] == "cone" else port_of(term)
+            other = invert(other) if term[2] else other
+        base = port_of(("net", net))
+        return {"xor": f"{base} ^ {other}", "or": f"{base} | {other}", "and": f"{base} & {invert(other)}"}[form]
+
     # OUTPUTS
     outputs, lines, all_cells = {}, [], set()
     for key in changes:
-        (form, net, term), cells, _ = chosen[key]
+        form, cells, _ = chosen[key]
         all_cells |= cells
         port = f"out_{len(outputs)}"
-        if form == "cone":
-            expression = operand(net)
-        else:
-            if term[0] == "and2":
-                first = port_of(("net", term[1]))
-                second = port_of(("net", term[3]))
-                other = f"({invert(first) if term[2] else first} & {invert(second) if term[4] else second})"
-            else:
-                other = operand(term[1]) if term[0] == "cone" else port_of(term)
-                other = invert(other) if term[2] else other
-            base = port_of(("net", net))
-            expression = {"xor": f"{base} ^ {other}", "or": f"{base} | {other}",
-                          "and": f"{base} & {invert(other)}"}[form]
-        lines.append(f"  assign {port} = {expression};")
+        lines.append(f"  assign {port} = {expression_of(*form)};")
         name, pin = key
         if name is None:
             outputs[port] = {"port": pin, "driver": driver_text(patcher.released, old[key])}
@@ -722,6 +1033,13 @@ def write_patch(args, patcher, changes, old, chosen):
             outputs[port] = {"instance": name, "pin": pin, "net": old[key]}
         else:
             outputs[port] = {"register": name, "pin": pin}
+
+    # The patch drives each of these released nets in place of its old driver
+    for net, (form, cells, _), _ in nets:
+        all_cells |= cells
+        port = f"out_{len(outputs)}"
+        lines.append(f"  assign {port} = {expression_of(*form)};")
+        outputs[port] = {"net": net, "driver": driver_text(patcher.released, net)}
 
     # CELLS
     body = []
@@ -749,16 +1067,24 @@ def write_patch(args, patcher, changes, old, chosen):
         port, gate = changed.clock_source(next(net for pin, net in changed.pins[name].items() if pin in clocks))
         new_registers[name] = {"clock": port, "gate": gate, "master": changed.cells[name].name}
 
-    rectified = sum(1 for key in changes if chosen[key][0][0] != "cone")
-    size = patcher.size(all_cells) + rectified
+    forms = [chosen[key][0] for key in changes] + [form for _, (form, _, _), _ in nets]
+    rectified = sum(1 for form in forms if form[0] != "cone")
+    inverted = sum(1 for form in forms if form[0] == "cone" and form[2] and patcher.resolve(form[1])[0] == "cell")
+    size = patcher.size(all_cells) + rectified + inverted
+    driven = {net for net, _, _ in nets}
+    corrected = sum(len(fixed) for _, _, fixed in nets)
     document = {
         "top": args.top,
-        "inputs": {port: {"net": net, "driver": driver_text(patcher.released, net)} for net, port in inputs.items()},
+        "inputs": {port: {"net": net, "driver": driver_text(patcher.released, net), **({"old": True} if net in driven
+                                                                                        else {})}
+                   for net, port in inputs.items()},
         "registers": new_registers,
         "outputs": outputs,
-        "summary": {"changed_endpoints": len(changes), "cells": size, "rectified": rectified,
-                    "new_registers": len(new_registers), "patterns": PATTERNS,
-                    "simulated_constants": sorted(patcher.simulated_constants)},
+        "summary": {"method": method, "reason": reason, "changed_endpoints": len(changes) + corrected,
+                    "nets": [{"net": net, "driver": driver_text(patcher.released, net), "endpoints": len(fixed),
+                              "cells": count} for net, (_, _, count), fixed in nets],
+                    "cells": size, "rectified": rectified, "new_registers": len(new_registers),
+                    "patterns": PATTERNS, "simulated_constants": sorted(patcher.simulated_constants)},
     }
     document["inputs"].update({port: {"register": name, "pin": "QN"} for name, port in registers.items()})
     (out / "patch.json").write_text(json.dumps(document, indent=2) + "\n")
@@ -766,8 +1092,11 @@ def write_patch(args, patcher, changes, old, chosen):
     for key in changes:
         (form, _, _), _, count = chosen[key]
         print(f"  {endpoint_text(key):60s} {'new' if key not in old else form:5s} {count:4d} cells")
-    print(f"{len(changes)} changed endpoints, patch of {size} cells ({rectified} rectified), "
-          f"{len(inputs)} released nets in, {len(new_registers)} new registers")
+    for net, ((form, _, _), _, count), fixed in nets:
+        print(f"  net {net:56s} {form:5s} {count:4d} cells, corrects {counted(len(fixed), 'endpoint')}")
+    print(f"{len(changes) + corrected} changed endpoints, {counted(len(nets), 'internal net')} driven, patch of "
+          f"{counted(size, 'cell')} "
+          f"({rectified} rectified), {len(inputs)} released nets in, {len(new_registers)} new registers")
     if patcher.simulated_constants:
         print(f"note: {len(patcher.simulated_constants)} nets of the patch were constant in every pattern "
               "and are taken as constants")
@@ -902,11 +1231,13 @@ def assign(args):
         parent[root(left)] = root(right)
     sources, sinks = {}, defaultdict(list)
     for port, entry in patch["inputs"].items():
-        sources[root(port)] = ("net", entry["net"], entry["driver"]) if "net" in entry else \
-            ("register", entry["register"])
+        sources[root(port)] = ("net", entry["net"], entry["driver"], bool(entry.get("old"))) if "net" in entry \
+            else ("register", entry["register"])
     for port, entry in patch["outputs"].items():
         if "port" in entry:
             sinks[root(port)].append(("port", entry["port"], entry["driver"]))
+        elif "net" in entry and "instance" not in entry:
+            sinks[root(port)].append(("drive", entry["net"], entry["driver"]))
         elif "register" in entry:
             sinks[root(port)].append(("register", entry["register"], "D"))
         else:
@@ -945,6 +1276,8 @@ def assign(args):
                     found.append(place_of(item[2] or item[1]))
                 elif item[0] in ("endpoint", "port"):
                     found.append(place_of(item[1]))
+                elif item[0] == "drive":
+                    found.append(place_of(item[2]))
                 elif item[1] in placed:
                     found.append(places[placed[item[1]][0]])
         return found
@@ -1043,16 +1376,42 @@ def assign(args):
             if buffer:
                 repeaters[net] = buffer
 
+    # A driven net's old driver moves to a new net where the patch reads the old value
+    moved = {}
+
+    def old_value_net(net, driver):
+        if net not in moved:
+            moved[net] = new_net()
+            edits.append((*driver.rsplit("/", 1), moved[net]))
+        return moved[net]
+
     for net in sorted(set(sources) | set(sinks)):
         source, items = sources.get(net), sinks.get(net, [])
         ports = [item for item in items if item[0] == "port"]
+        drives = [item for item in items if item[0] == "drive"]
         if not items or source is None:
             continue
-        if ports and (source[0] != "cell" or len(ports) > 1 or not ports[0][2]):
+        if ports and (source[0] != "cell" or len(ports) > 1 or not ports[0][2] or drives):
             raise Failure(f"output {ports[0][1]} would need a buffer of its own, which the patch does not hold")
+        if drives and (source[0] not in ("cell", "net", "register") or len(drives) > 1 or not drives[0][2]):
+            raise Failure(f"released net {drives[0][1]} would need a buffer of its own, which the patch does not hold")
+        opens += [tuple(item[2].rsplit("/", 1)) for item in drives]
+        if drives and source[0] != "cell":
+            where = place_of(drives[0][2])
+            free = [spare for master in ("BUFx2_ASAP7_75t_L", "BUFx4_ASAP7_75t_L")
+                    for spare in spares.get(master, []) if spare not in used]
+            buffer = min(free, key=lambda spare: (distance(places[spare], where), spare), default=None)
+            if buffer is None or distance(places[buffer], where) > reach:
+                short.add("BUFx2_ASAP7_75t_L")
+                lacking.append(f"no free buffer within {reach:g} um of {drives[0][2]} to drive {drives[0][1]}")
+                continue
+            used.append(buffer)
+            placed[f"driver of {drives[0][1]}"] = (buffer, distance(places[buffer], where))
+            edits.append((buffer, "Y", drives[0][1]))
+            items = items + [("buffer", buffer, "A")]
         target = None
         if source[0] == "net":
-            target = source[1]
+            target = old_value_net(source[1], source[2]) if source[3] else source[1]
             repeater = repeaters.get(net)
             if repeater:
                 edits.append((repeater, "A", target))
@@ -1065,10 +1424,13 @@ def assign(args):
                 target = ports[0][1]
                 opens.append(tuple(ports[0][2].rsplit("/", 1)))
                 edits.append((spare, source[2], target))
+            elif drives:
+                target = drives[0][1]
+                edits.append((spare, source[2], target))
             else:
                 target = output_net(spare, source[2])
         for item in items:
-            if item[0] == "port":
+            if item[0] in ("port", "drive"):
                 continue
             instance, pin = item[1], item[2]
             if item[0] in ("cell", "register"):
@@ -1170,6 +1532,8 @@ def main():
     command.add_argument("--scan-pins", nargs="+", default=["scan_in*", "scan_out*"],
                          help="outputs and macro pins of the scan chains, left out of the comparison")
     command.add_argument("--seed", type=int, default=1)
+    command.add_argument("--method", choices=("net", "endpoint"), default="net",
+                         help="endpoint: a patch for each changed endpoint alone, no internal net driven")
     command.add_argument("--out", required=True)
     command = commands.add_parser("assign", help="put the mapped patch onto free spares")
     command.add_argument("--patch", required=True)
