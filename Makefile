@@ -80,7 +80,8 @@ PLACE_INPUTS_kriens_attn := flow/kriens_attn/pins.tcl flow/kriens_attn/global_pl
 
 CTS_INPUTS_head_tile   := flow/head_tile/clock_input.tcl flow/common/cts_repair.tcl flow/common/report_timing.tcl
 GRT_INPUTS_head_tile   := flow/common/report_timing.tcl
-ROUTE_INPUTS_head_tile := tools/route_repair.tcl flow/common/report_timing.tcl
+ROUTE_INPUTS_head_tile := flow/head_tile/detail_route_end.tcl flow/head_tile/clock_trim.tcl flow/common/clock_trim.tcl \
+                          tools/route_repair.tcl flow/common/report_timing.tcl
 FINAL_INPUTS_head_tile := flow/common/report_final.tcl flow/common/image.tcl scripts/gds_stamp.py
 
 CTS_INPUTS_kriens_attn   := flow/kriens_attn/clock_trunk.tcl flow/kriens_attn/clock_balance.tcl \
@@ -88,7 +89,7 @@ CTS_INPUTS_kriens_attn   := flow/kriens_attn/clock_trunk.tcl flow/kriens_attn/cl
                             flow/common/report_timing.tcl
 GRT_INPUTS_kriens_attn   := flow/common/report_timing.tcl flow/kriens_attn/global_route_final.tcl \
                             flow/kriens_attn/clock_rebalance.tcl flow/kriens_attn/clock_branches.tcl
-ROUTE_INPUTS_kriens_attn := flow/kriens_attn/detail_route_end.tcl flow/kriens_attn/clock_trim.tcl \
+ROUTE_INPUTS_kriens_attn := flow/kriens_attn/detail_route_end.tcl flow/kriens_attn/clock_trim.tcl flow/common/clock_trim.tcl \
                             flow/kriens_attn/clock_branches.tcl tools/route_repair.tcl flow/common/report_timing.tcl
 FINAL_INPUTS_kriens_attn := flow/common/report_final.tcl flow/common/image.tcl scripts/gds_stamp.py \
                             $(BUILD)/head_tile/final/head_tile.gds

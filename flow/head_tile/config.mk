@@ -92,5 +92,9 @@ export HOLD_SLACK_MARGIN      = 6
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/report_timing.tcl
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/route_repair.tcl
+# After detailed routing each clock gate's branch is trimmed to the
+# registers' mean on the extracted wires (clock_trim.tcl), and timing is
+# repaired on the trimmed tree.
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/detail_route_end.tcl
+export CLOCK_TRIM_TOLERANCE  = 3
 export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
