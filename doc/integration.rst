@@ -409,6 +409,74 @@ GDS, and the flat timing, the flat clock figures and the port budgets must
 be measured again. ``runs/eco_trials.rst`` records one trial at each
 level.
 
+Tile changes at the top
+-----------------------
+
+A metal-only change in the tile reaches all four tile instances. The top
+keeps its released DEF, netlist and parasitics, and only the tile's views,
+GDS and RTL change under it. We take a tile change to the top in this order:
+
+1. Change stage and tile sign-off, ``make eco-head_tile ECO=FILE``. The
+   tile's run must end with SIGNOFF PASS, because the top's ``levels``
+   check reads it.
+2. Tile views, ``make eco-tile-views ECO=FILE``. The slow, typical and
+   fast timing views and the LEF abstract are written from the changed
+   tile's final database and parasitics, one session a corner as for the
+   released views, into ``build/eco/head_tile/NAME/abstract``.
+3. Top GDS, ``make eco-top-gds ECO=FILE``. The flow's merge streams the
+   released top DEF with the released tile GDS first, and the result must
+   equal the released top GDS byte for byte. It then streams it with the
+   changed tile GDS into ``build/eco/head_tile/NAME/top/kriens_attn.gds``,
+   which must hold four tiles whose shapes equal the changed tile's GDS.
+4. Top sign-off, ``make eco-top-signoff ECO=FILE``. The run is named
+   ``kriens_attn-tile-eco-NAME``, takes ``--record`` and writes into
+   ``build/eco/head_tile/NAME/top_signoff``.
+5. Flat checks, ``make eco-top-checks ECO=FILE``. Flat timing of both
+   levels in func and shift at SS and FF, the flat clock and the tile port
+   budgets are measured on the final netlists and parasitics of the two
+   sign-off runs, into ``build/eco/head_tile/NAME/checks``.
+
+``make eco-top-head_tile ECO=FILE`` runs steps 2 to 5 and stops at the
+first that fails, and with ``make -k`` the flat checks also run after a
+failed sign-off. It works on the output that the change stage left, so the
+layout of the change is not made again.
+
+The top's sign-off uses ``signoff/kriens_attn_tile_eco.toml``, which
+includes ``signoff/kriens_attn.toml`` and sets its variables as below. The
+defaults give the released top, so its own sign-off is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Released top
+     - Tile change NAME
+   * - ``design``
+     - ``designs/kriens_attn.json``
+     - ``build/eco/head_tile/NAME/kriens_attn.json``
+   * - ``gds``
+     - ``build/kriens_attn/final/kriens_attn.gds``
+     - ``build/eco/head_tile/NAME/top/kriens_attn.gds``
+   * - ``tile_views``
+     - ``build/head_tile/abstract``
+     - ``build/eco/head_tile/NAME/abstract``
+   * - ``tile_gds``
+     - ``build/head_tile/final/head_tile.gds``
+     - ``build/eco/head_tile/NAME/final/head_tile.gds``
+   * - ``tile_report``
+     - Empty, so the tile's run is looked for beside the top's
+     - ``build/eco/head_tile/NAME/signoff/report.json``
+
+The top's design description lists the RTL copy of the change stage
+(``build/eco/head_tile/NAME/src/rtl``), the same files that the tile's run
+read, so ``levels`` finds that run on the same GDS and RTL. The copy is
+taken when the stage runs. A later edit of ``rtl/top`` is therefore not
+seen until the stage is run again.
+
+The configuration has no ``[frozen]`` section. The top's DEF is the
+released one, and sign-off refuses to compare a start layout with itself.
+The byte-for-byte merge of step 3 holds the top's own layout instead.
+
 Caveats
 -------
 

@@ -84,3 +84,94 @@ eco-%: eco-layout-% FORCE
 	$(MAKE) --no-print-directory eco-signoff-$* ECO=$(ECO)
 
 -include tools/eco_map.mk
+
+# TILE CHANGE AT THE TOP
+# make eco-top-head_tile ECO=FILE carries a tile change, made and signed off
+# by make eco-head_tile ECO=FILE, into the top. The top keeps its released
+# DEF, netlist and parasitics, and only the tile's views and GDS change.
+eco_tile = $(call eco_dir,head_tile)
+
+.PHONY: eco-top-head_tile eco-top-inputs eco-tile-views eco-top-gds eco-top-signoff eco-top-checks
+.NOTPARALLEL: eco-top-head_tile
+
+eco-top-head_tile: eco-tile-views eco-top-gds eco-top-signoff eco-top-checks
+
+eco-top-inputs: FORCE
+	@test -n "$(ECO)" || { echo "ECO must name the patch that make eco-head_tile took"; exit 1; }
+	@missing=0; for input in $(addprefix $(eco_tile)/final/head_tile.,def gds v spef) \
+	  $(call eco_results,head_tile)/6_final.odb $(eco_tile)/signoff/report.json; do \
+	  test -s $$input || { echo "missing $$input, from make eco-head_tile ECO=$(ECO)"; missing=1; }; done; \
+	  test $$missing -eq 0
+
+# TILE VIEWS
+# As the released views, one session for each corner, from the changed
+# tile's final database and parasitics
+define eco_tile_views
+IN_ODB=$(call eco_results,head_tile)/6_final.odb IN_SPEF=$(eco_tile)/final/head_tile.spef IN_SDC=$(SDC_head_tile) \
+LIBS="$(call corner_libs,$(corner_tag_$(1))) $(SRAM_LIBS)" CORNER=$(1) SIGNOFF_MODE=func OUT_DIR=$(eco_tile)/abstract \
+$(PNR_COMMAND) flow/common/abstract.tcl > $(eco_tile)/abstract/$(1).log 2>&1 \
+|| { tail -20 $(eco_tile)/abstract/$(1).log; exit 1; }
+
+endef
+
+eco-tile-views: eco-top-inputs
+	@echo "eco-top: views of the changed tile"
+	rm -rf $(eco_tile)/abstract
+	mkdir -p $(eco_tile)/abstract
+	$(foreach corner,slow typical fast,$(call eco_tile_views,$(corner)))
+
+# MERGED GDS
+# The flow's own merge streams the released top DEF with the tile's GDS. It
+# runs first with the released tile and must give the released top GDS byte
+# for byte, so that the top's own layout is known to come through unchanged.
+ECO_TOP         = $(eco_tile)/top
+ECO_TOP_RESULTS = $(ECO_TOP)/orfs/results/asap7/kriens_attn/base
+
+merge_top_gds = $(call orfs,kriens_attn,$(CURDIR)/$(ECO_TOP)/orfs) do-gds \
+	TILE_VIEWS=$(CURDIR)/$(1) ADDITIONAL_GDS=$(CURDIR)/$(2) > $(ECO_TOP)/$(3).log 2>&1 \
+	|| { tail -20 $(ECO_TOP)/$(3).log; exit 1; }; \
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/$(3).gds; \
+	python3 scripts/gds_stamp.py $(ECO_TOP)/$(3).gds
+
+eco-top-gds: eco-top-inputs
+	@echo "eco-top: top GDS with the changed tile"
+	rm -rf $(ECO_TOP)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP)/orfs/logs/asap7/kriens_attn/base
+	cp $(BUILD)/kriens_attn/final/kriens_attn.def $(ECO_TOP_RESULTS)/6_final.def
+	$(call merge_top_gds,$(TILE_VIEWS),$(BUILD)/head_tile/final/head_tile.gds,released)
+	cmp $(ECO_TOP)/released.gds $(BUILD)/kriens_attn/final/kriens_attn.gds \
+	  || { echo "the merge with the released tile does not give the released top GDS"; exit 1; }
+	rm $(ECO_TOP)/released.gds
+	$(call merge_top_gds,$(eco_tile)/abstract,$(eco_tile)/final/head_tile.gds,kriens_attn)
+	python3 scripts/gds_contents.py $(ECO_TOP)/kriens_attn.gds --top kriens_attn \
+	  --netlist $(BUILD)/kriens_attn/final/kriens_attn.v --netlist $(eco_tile)/final/head_tile.v \
+	  --cell head_tile $(foreach macro,$(basename $(notdir $(SRAM_LEFS))),--cell $(macro) --black-box $(macro)) \
+	  --same-as head_tile=$(eco_tile)/final/head_tile.gds > $(ECO_TOP)/gds_check.txt 2>&1; \
+	  status=$$?; cat $(ECO_TOP)/gds_check.txt; test $$status -eq 0
+
+# TOP SIGN-OFF
+# The top's released layout with the changed tile's views, GDS and RTL. The
+# levels check takes the tile change's own sign-off run. A partial run for
+# work in progress can be had with ECO_TOP_SIGNOFF_ARGS="--only CHECKS".
+ECO_TOP_SIGNOFF      ?= $(eco_tile)/top_signoff
+ECO_TOP_SIGNOFF_ARGS ?= --record
+
+eco-top-signoff: eco-top-inputs
+	@echo "eco-top: sign-off of the top with the changed tile"
+	sed 's|"rtl/|"$(eco_tile)/src/rtl/|' designs/kriens_attn.json > $(eco_tile)/kriens_attn.json
+	signoff run signoff/kriens_attn_tile_eco.toml -D eco=$(ECO_NAME) -D outline=$(OUTLINE) \
+	  -D design=$(eco_tile)/kriens_attn.json -D gds=$(ECO_TOP)/kriens_attn.gds \
+	  -D tile_views=$(eco_tile)/abstract -D tile_gds=$(eco_tile)/final/head_tile.gds \
+	  -D tile_report=$(eco_tile)/signoff/report.json \
+	  $(ECO_TOP_SIGNOFF_ARGS) -j $(NUM_CORES) --out $(ECO_TOP_SIGNOFF) > $(ECO_TOP_SIGNOFF).log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|ERROR|OPEN) ' $(ECO_TOP_SIGNOFF).log; tail -1 $(ECO_TOP_SIGNOFF).log; \
+	  test $$status -eq 0
+
+# FLAT CHECKS
+# Both levels from the two sign-off runs' final netlists and parasitics
+ECO_TOP_CHECKS ?= $(eco_tile)/checks
+
+eco-top-checks: eco-top-inputs
+	@echo "eco-top: flat timing, flat clock and tile port budgets"
+	$(MAKE) --no-print-directory -k flat-timing clock-flat tile-budgets CHECK_STAGE=final CHECKS=$(ECO_TOP_CHECKS) \
+	  SIGNOFF_OUT_head_tile=$(eco_tile)/signoff SIGNOFF_OUT_kriens_attn=$(ECO_TOP_SIGNOFF)

@@ -8,11 +8,17 @@ outline = "wide"
 design = "designs/kriens_attn.json"
 synth = "build/kriens_attn/synth/netlist.v"
 final = "build/kriens_attn/final"
+gds = "$final/kriens_attn.gds"
+# The released tile, or a tile change's views, GDS and sign-off run (make eco-top-head_tile). With no report the
+# tile's run is looked for beside the top's own.
+tile_views = "build/head_tile/abstract"
+tile_gds = "build/head_tile/final/head_tile.gds"
+tile_report = ""
 
 [files]
 synth = "$synth"
 def = "$final/kriens_attn.def"
-gds = "$final/kriens_attn.gds"
+gds = "$gds"
 
 [[mode]]
 name = "func"
@@ -40,9 +46,10 @@ model = ["tb/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "head_tile"
-lef = "build/head_tile/abstract/head_tile.lef"
-gds = "build/head_tile/final/head_tile.gds"
-lib = { slow = "build/head_tile/abstract/head_tile_slow.lib", typical = "build/head_tile/abstract/head_tile_typical.lib", fast = "build/head_tile/abstract/head_tile_fast.lib" }
+lef = "$tile_views/head_tile.lef"
+gds = "$tile_gds"
+lib = { slow = "$tile_views/head_tile_slow.lib", typical = "$tile_views/head_tile_typical.lib", fast = "$tile_views/head_tile_fast.lib" }
+report = "$tile_report"
 
 [[inserted]]
 hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
