@@ -110,7 +110,14 @@ def write_cell_models(masters, path):
         if not found:
             fail(f"no model for {master}")
         cell = found.group(1)
-        if re.match(r"^SDF[HL]", cell):
+        # A threshold flavour of a cell with a model of its own, such as a
+        # clock gate that the clock trim made faster, takes that model.
+        flavours = [own[f"{cell}_ASAP7_75t_{flavour}"] for flavour in ("R", "L", "SL")
+                    if f"{cell}_ASAP7_75t_{flavour}" in own]
+        if flavours:
+            name = flavours[0].stem
+            parts.append(flavours[0].read_text().replace(name, master))
+        elif re.match(r"^SDF[HL]", cell):
             parts.append(scan_flop_model(master))
         elif re.match(r"^(TAPCELL|FILLER|DECAP)", cell):
             parts.append(f"module {master};\nendmodule\n")
