@@ -46,6 +46,15 @@ eco-layout-%: $(BUILD)/%/final.done FORCE
 	  leave_out="$$leave_out $$short"; \
 	done; \
 	cat $(call eco_dir,$*)/assign.txt; test $$status -eq 0
+	@# The changed RTL's own synthesis may rebuild logic that the change does
+	@# not touch, which the equivalence check with the changed layout then
+	@# cannot decide. Where the patch allows, that check takes the released
+	@# synthesis with the same patch; the rtl check proves the layout against
+	@# the changed RTL either way.
+	python3 scripts/eco_reference.py --released $(BUILD)/$*/synth/netlist.v --changed $(call eco_dir,$*)/synth/$*.v \
+	  --patch $(call eco_dir,$*)/patch.json --mapped $(call eco_dir,$*)/patch_mapped.v \
+	  --out $(call eco_dir,$*)/synth/reference.v > $(call eco_dir,$*)/reference.txt; \
+	  status=$$?; cat $(call eco_dir,$*)/reference.txt; test $$status -eq 0
 
 	@echo "eco-$*: rewiring and routing the changed nets"
 	mkdir -p $(call eco_results,$*)
@@ -76,7 +85,7 @@ eco-layout-%: $(BUILD)/%/final.done FORCE
 eco-signoff-%: FORCE
 	@echo "eco-$*: sign-off of the changed level"
 	signoff run signoff/$*_eco.toml -D eco=$(ECO_NAME) -D final=$(call eco_dir,$*)/final \
-	  -D synth=$(call eco_dir,$*)/synth/$*.v -D design=$(call eco_dir,$*)/$*.json \
+	  -D synth=$(call eco_dir,$*)/synth/reference.v -D design=$(call eco_dir,$*)/$*.json \
 	  --record -j $(NUM_CORES) --out $(call eco_dir,$*)/signoff > $(call eco_dir,$*)/signoff.log 2>&1; \
 	  grep -E '^(FAIL|ERROR|OPEN) ' $(call eco_dir,$*)/signoff.log; tail -1 $(call eco_dir,$*)/signoff.log
 
