@@ -301,9 +301,11 @@ count. The cases that showed a fault:
      - medium
      - The trial change in the tile delays the layer's done flag, which
        keeps the phase, and changes the age counter's constant. A change
-       at ``start`` was tried and stops the stage with its list of lacking
-       spares, since the patch is built per endpoint.
-     - Trial X1
+       at ``start`` first stopped the stage with its list of lacking
+       spares, since the patch was built per endpoint; the stage now drives
+       the internal net where such a change enters, and the age limit
+       change took 2 spares.
+     - Trials X1 and X3
    * - 32
      - Spare flops clocked from the start: the choice is sound, but the
        stated cost rested on an area estimate, not on the rule.
@@ -311,9 +313,11 @@ count. The cases that showed a fault:
      - The specification gives the counts that the placed levels have
        (42 spare flops in the tile, 110 at the top with 12 on ``pclk``),
        and the flat clock figures include them. The candidate's flat skew
-       came to 104.5 ps against 100 ps, from a late hub branch (record
-       "Release 1.2").
-     - Runs T11 and S9, flat clock script (failed)
+       came to 104.5 ps against 100 ps, from the tile's clock root and the
+       hub's balance, not from the spare flops; with the tile's clock input
+       buffer and the trim after detailed routing release 1.2 has 80.3 ps
+       (record "Release 1.2").
+     - Runs T11 and S9 (failed), T14 and S10, flat clock script
    * - 33
      - Clusters moved off a macro would land on its pin face and in the
        store's channels.

@@ -14,7 +14,7 @@ reads the store.
    :width: 600
    :alt: Routed top level, store along the north edge, tiles along the south
 
-   The routed top of release 1.1 (layout R12), north up. The west strip under the hub holds
+   The routed top of the release 1.2 run (layout R15), north up. The west strip under the hub holds
    no cells: the placer keeps the NPU links' logic in the hub, nearer the
    store.
 
@@ -224,9 +224,10 @@ branches and each clock gate, and the whole ``pclk`` tree.
 
 ``clock_balance.tcl`` then brings the hub level with the tiles' sinks,
 whose mean arrival is that at the tile clock pins plus the tile's own mean
-insertion from its clock pin, set in the flow to sign-off's figure for the
-tile of run T6, 182.9 ps (the flat timing of run R9 gave 183.0 ps from the
-tile's first clock buffer). Each quarter tap and each clock gate is measured by the mean
+insertion from its clock pin, set in the flow to 183.5 ps (the flat timing
+of run R14 gave 182.6 ps from the tile's clock input buffer, which stands
+at the pin so that the tile's insertion does not depend on its driver).
+Each quarter tap and each clock gate is measured by the mean
 arrival at its sinks, nominal at the slow corner. While any is more than
 10 ps late, both tile branches get a delay buffer. Each that is more than
 5 ps early then gets delay buffers ahead of it, and the step fails if any
@@ -240,6 +241,18 @@ before the global-route stage, balances the branches again on those wires
 (each round's new nets routed incrementally), and the stage's own route and
 repairs follow on the balanced tree.
 
+Detailed routing still moves each branch by -5 to +17 ps against the
+global route, and a delay buffer is a step of some 25 ps, so the release
+1.2 candidate ended with branches from 14 ps early to 12 ps late.
+``clock_trim.tcl`` therefore measures every branch on the extracted wires
+of the detailed route and swaps the threshold voltage of the cells that the
+branch alone passes through (its delay buffers, which are LVT for this, its
+clock gate or tap, and the buffers that its root alone drives) until it is
+within 3 ps of the tile sinks' mean. The tile pin buffers are trimmed to
+the latest pin the same way. No wire changes, and timing is repaired
+afterwards. The tile trims its own clock gates' branches to its registers'
+mean in the same way.
+
 Tile
 ----
 
@@ -247,7 +260,7 @@ Tile
    :width: 300
    :alt: Routed tile, key macros west, value macros east, score pair south
 
-   The routed tile of release 1.1 (layout T6, as in release 1.0), north up.
+   The routed tile of the release 1.2 run (layout T13), north up.
 
 All four copies share one outline of 96.667 x 187.394 um (18,115 um2)
 with a core of 94.50 x 185.22 um, set at RTL freeze by 53% starting
@@ -293,14 +306,15 @@ Figures
    * - Crossbar channels
      - 24 um
    * - Top cells, placed, without taps and fillers
-     - 34,924 at placement and 38,809 once routed and repaired (release layout R12)
+     - 41,496 once routed and repaired, 845 spares among them (release layout R15)
    * - Global route overflow, detailed route violations
-     - none at the final global route, 0 violations (R12)
+     - none at the final global route, 0 violations (R15)
    * - Clock trunk
      - 4 stages over 342.7 um, branch strip at y 240.0 um
    * - Clock balance
-     - 90 delay buffers after the tree and 28 on the first global route,
-       hub branches -8.4 to +4.2 ps off the tile sinks' mean of 449.4 ps
-       on that route (R12); flat skew 85.5 ps once signed off
+     - 119 delay buffers after the tree and 25 on the first global route;
+       after detailed routing, branches from 9.1 ps late to 13.6 ps early
+       against the tile sinks' mean, and within 2.1 ps late and 3.0 ps
+       early after 35 swaps (R15); flat skew 80.3 ps once signed off
    * - Tile cells, placed
-     - 23,265 at placement and 23,002 once routed, with taps (T6)
+     - 23,246 once routed, with taps and 357 spares (T13)

@@ -134,7 +134,8 @@ Clock
 
 ``clk`` drives a trunk to a central tap, from which balanced branches
 reach the four tile clock pins and the hub, whose sinks are brought level
-with the tiles' sinks. ``pclk`` has a plain tree from its port. The two
+with the tiles' sinks and trimmed after detailed routing. The figures are
+those of the release 1.2 run (layouts T13 and R15, sign-off S10). ``pclk`` has a plain tree from its port. The two
 clocks are asynchronous and meet only in two handshakes over two-flop
 synchronizers. The constraints bound every crossing path to one ``clk``
 period. The specification (section "Budgets") allows at most 595 ps of
@@ -148,14 +149,14 @@ levels, timed flat at the slow corner with 5% OCV.
      - ``clk``
      - ``pclk``
    * - Latest arrival at a sink, flat, slow corner, 5% OCV
-     - 481.8 ps (limit 595 ps)
+     - 487.9 ps (limit 595 ps)
      - Not judged
    * - Skew over all sinks, flat, slow corner, 5% OCV
-     - 95.1 ps (limit 100 ps)
+     - 80.3 ps (limit 100 ps)
      - Not judged
    * - Mean arrival at the sinks, slow and fast corners
-     - 433.7 ps (SS), 284.6 ps (FF)
-     - 169.2 ps (SS), 106.7 ps (FF)
+     - 449.0 ps (SS), 288.0 ps (FF)
+     - 175.3 ps (SS), 108.2 ps (FF)
 
 The SoC balances against the mean arrival at the sinks, not against the
 port. When it builds its tree, it treats each clock pin of the block as a
@@ -219,16 +220,16 @@ joins from above.
      - Measured, VDD and VSS
    * - Tile, from its M7 pins to its cells
      - 1.0%
-     - 0.80% (5.63 mV) and 0.69% (4.83 mV), release 1.1 run
+     - 0.80% (5.63 mV) and 0.89% (6.20 mV), release 1.2 run
    * - Top, from the feed points to the tile pins and to its own cells
        and macros
      - 2.0%
-     - 1.58% (11.0 mV) and 1.48% (10.3 mV), release 1.1 run
+     - 1.57% (11.0 mV) and 1.48% (10.4 mV), release 1.2 run
    * - Total per rail
      - 3.0%
-     - 2.38% and 2.17%
+     - 2.37% and 2.37%
 
-The final outline has 7 rows and 21 columns of pads, 77 on VDD and 70 on VSS. The block draws 295.6 mW on the workload, 219.4 mW of it in the four tiles (54.86 mW each, their macros' 24 mW included) and 42 mW in the top's macros, which is about 422 mA per rail at 0.7 V, 5.5 mA a VDD pad and 6.0 mA a VSS pad. In the top's analysis each tile draws its own run's
+The final outline has 7 rows and 21 columns of pads, 77 on VDD and 70 on VSS. The block draws 296.5 mW on the workload, 219.7 mW of it in the four tiles (54.92 mW each, their macros' 24 mW included) and 42 mW in the top's macros, which is about 424 mA per rail at 0.7 V, 5.5 mA a VDD pad and 6.1 mA a VSS pad. In the top's analysis each tile draws its own run's
 power through its pins, and the macros count 5 mW per 256 x 128 and 2 mW
 per 256 x 32 at full rate, an estimate rather than a figure from their
 views.
@@ -271,7 +272,7 @@ The NPU and APB budgets are those of the interface note. The tile's ports
 are budgeted from the mean clock arrival at the tile's registers. The
 top-side delay of each port group is timed flat on the final top at the
 slow corner in the func mode, and the margin is the budget less that
-delay. The figures are those of the release 1.1 run (tile T6, top R12).
+delay. The figures are those of the release 1.2 run (tile T13, top R15).
 
 .. list-table::
    :header-rows: 1
@@ -284,63 +285,63 @@ delay. The figures are those of the release 1.1 run (tile T6, top R12).
    * - ``in_``
      - input
      - 600
-     - 354.0
-     - 246.0
+     - 342.2
+     - 257.8
    * - ``out_ready``
      - input
      - 455
-     - 246.2
-     - 208.8
+     - 267.9
+     - 187.1
    * - ``ctl_``
      - input
      - 500
-     - 314.3
-     - 185.7
+     - 284.5
+     - 215.5
    * - ``live_``
      - input
      - 500
-     - 359.8
-     - 140.2
+     - 310.2
+     - 189.8
    * - ``rst_n``, ``scan_en``
      - input
      - 455
-     - 385.9
-     - 69.1
+     - 384.5
+     - 70.5
    * - ``scan_in``
      - input
      - 600
-     - 310.5
-     - 289.5
+     - 384.1
+     - 215.9
    * - ``qrd_``
      - output
      - 670
-     - 608.1
-     - 61.9
+     - 609.0
+     - 61.0
    * - ``out_``
      - output
      - 650
-     - 474.7
-     - 175.3
+     - 514.9
+     - 135.1
    * - ``ctl_``
      - output
      - 670
-     - 394.0
-     - 276.0
+     - 384.9
+     - 285.1
    * - ``prob_``
      - output
      - 680
-     - 408.0
-     - 272.0
+     - 392.4
+     - 287.6
    * - ``scan_out``
      - output
      - 650
-     - 464.9
-     - 185.1
+     - 433.4
+     - 216.6
 
 ``doc/tile_budgets.csv`` holds the same table as the ``tile-budgets`` check
-(``scripts/tile_budgets.tcl``) wrote it in the release 1.1 run, and the
+(``scripts/tile_budgets.tcl``) wrote it in the release 1.2 run, and the
 hand-off copies the table of its own build. Every group meets its budget.
-``qrd_`` keeps the least margin, 61.9 ps, so a tile rebuilt alone must keep
+``qrd_`` keeps the least margin, 61.0 ps, so a tile rebuilt alone must keep
 its side of ``qrd_`` within the 239 ps that the budget leaves it, or the
 top's slack shrinks by the difference.
 
@@ -354,7 +355,7 @@ through two of the tiles' 32 chains and a share of the top's own flops,
 and chain 16 holds the top's flops on ``pclk``. No chain is longer than
 2,000 flops, and none ends on the first stage of a synchronizer, whose two
 stages stay together in a chain. With the spare flops in, the final
-chains of the release 1.2 candidate hold 1,733 to 1,734 flops on each
+chains of release 1.2 hold 1,733 to 1,734 flops on each
 ``clk`` chain and 730 on the ``pclk`` chain, and the tile's eight chains
 611 or 612.
 
@@ -365,10 +366,12 @@ its data once at every flop. Each level's chain order file gives every
 position's instance and inversion. It is written by the layout and is not
 among the handed-off files. Each scan output is ANDed with ``scan_en`` and
 reads 0 outside shift, and the stitching gives each scan input a buffer
-of its own at its port, which timing repair keeps (all 17 in the release 1.1
+of its own at its port, which timing repair keeps (all 17 in the release 1.2
 layout). The clock gates take ``scan_en`` on their test enable, so they pass
 the clock in shift. The shift test drives both clocks and compares every
-chain of the routed netlists of both levels joined, which passed for all 17 chains on the release 1.1 layouts (49,204,088 flop states and 30,236 scan output bits compared).
+chain of the routed netlists of both levels joined, which passed for all
+17 chains on the release 1.2 layouts (50,133,294 flop states and 30,503
+scan output bits compared).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -498,15 +501,19 @@ Caveats
 Sign-off status
 ---------------
 
-Both levels are signed off in release 1.1 (``make signoff`` from a clean
-clone of commit 4b2e6bb): SIGNOFF PASS for the tile and for the top, and
-every project check passes on those layouts, with an empty
-``signoff/pending``. The top's final global route had no overflow, and
-detailed routing ended with no violation. The sign-off command's release
-bars (``--release``) passed at both levels on the release build.
+Release 1.1 (``make signoff`` from a clean clone of commit 4b2e6bb) is
+the release: SIGNOFF PASS for the tile and for the top, every project
+check passing, an empty ``signoff/pending``, hand-off views written and the
+sign-off command's release bars (``--release``) passed at both levels. It
+holds no spare cells.
 
-The release 1.2 candidate, with spare cells in both levels (commit
-e8f6ba0), signed off at both levels in its clean run, but its flat clock
-skew came to 104.5 ps against 100 ps, so it was not released
-(``runs/release_1_2.rst``). Its hand-off views were not written. The
-hand-off of release 1.1 holds no spare cells.
+Release 1.2 adds the spare cells. Its run from a clean clone of commit
+966347d gave SIGNOFF PASS for the tile and for the top, and every project
+check passed on those layouts with an empty ``signoff/pending``; the top's
+final global route had no overflow, and detailed routing ended with no
+violation. Its hand-off failed the view check of the top's timing views
+(the APB address setup at the slow corner, 10.5 ps against a tolerance of
+10 ps), so release 1.2 was not made, its views are not handed off, and
+``--release`` was not run (``runs/release_1_2.rst``). The figures of this
+note are those of that run, since they describe the block as it will be
+handed off once the view agrees.

@@ -511,17 +511,35 @@ branches below the central tap, 80 ps in all. Early arrivals are timed with
 the libraries' smallest pin capacitances, so at about 450 ps of insertion
 the early analysis alone comes some 20 ps ahead of the late one at the same
 pin: the 100 ps limit leaves little beyond that. The trunk and branches run
-on M6 and M7 with double width and spacing. The top's own flops and macros
-are balanced to the tile sinks' mean: each quarter of the hub and each clock
-gate's registers are brought to the mean arrival at the tile pins plus the
-tile's own mean insertion from its clock pin, by delay buffers ahead of
-that branch. The tile's insertion is sign-off's mean clock arrival of the
-tile alone, which the flat timing matches: in run R9 the T6 tile's sinks
-came 183.0 ps after its first clock buffer, against 182.9 ps from sign-off. The hub is balanced once on placement estimates after the tree is built and again
-on the first global route, since routing moved the branches by up to 15 ps
-against the estimates (run R8). A clock gate hangs on a branch of its own
-from the central tap, not on a quarter's tree, since its registers would
-otherwise come a whole tree's depth late.
+on M6 and M7 with double width and spacing.
+
+The tile's clk pin drives a single buffer beside it, which drives the wire
+to the root of the tile's tree. The tree builder may put that root in the
+middle of the sinks, and the pin would then drive some 70 um of wire
+itself, so that the tile's insertion would depend on what drives the pin.
+Without the buffer (release 1.2 candidate) the tile's registers came about
+171 ps after the top's pin buffer but 182 ps after sign-off's port driver.
+Each clock gate's branch in the tile is then brought to the mean of the
+tile's registers after detailed routing, as the hub's branches are below.
+
+The top's own flops and macros are balanced to the tile sinks' mean: each
+quarter of the hub and each clock gate's registers are brought to the mean
+arrival at the tile pins plus the tile's own mean insertion from its clock
+pin, by delay buffers ahead of that branch. The tile's insertion is set in
+the top's configuration from the flat timing of the tile behind the top's
+pin buffer (182.6 ps in run R14). The hub is balanced once on placement
+estimates after the tree is built and again on the first global route,
+since routing moved the branches by up to 15 ps against the estimates (run
+R8). Detailed routing then moves each branch by -5 to +17 ps against the
+global route, and a delay buffer is a step of about 25 ps, so after
+detailed routing each branch and each tile pin is trimmed on the extracted
+wires. A trim swaps the threshold voltage of the cells that the branch alone
+passes through (its LVT delay buffers, its clock gate or tap, and the
+buffers that its root alone drives) in steps of 4 to 12 ps until the
+branch is within 3 ps of its target. A swap keeps the footprint and pins,
+so no wire changes. A clock gate hangs on a branch of its own from the
+central tap, not on a quarter's tree, since its registers would otherwise
+come a whole tree's depth late.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1058,9 +1076,17 @@ in ``eco/LEVEL/NAME.patch``. ``make eco-LEVEL ECO=FILE`` runs it on the level's 
 2. The changed logic is found by simulating the new netlist and the
    released routed netlist side by side from the same random register
    states and inputs, with ``scan_en`` at 0. A net of the new netlist that
-   behaves as a net of the released one is taken from it. The cells that
-   feed a changed register, clock-gate enable, macro pin or output from
-   nets that have no such partner form the patch.
+   behaves as a net of the released one is taken from it. The stage first
+   looks for a few internal nets of the released netlist where the change
+   enters, from which the two netlists agree again. Such a net must correct
+   at least two changed endpoints without moving any other, and its patch
+   must be smaller than theirs. The patch then drives the net in place of
+   its old driver, and the net's loads and wires to them stay. Each
+   changed register, clock-gate enable, macro pin or output that no such
+   net corrects takes its own patch: the cells that feed it from nets that
+   have no partner, or its old net corrected by one gate. The method used,
+   and why, is printed and kept with the patch. The simulation only
+   selects the patch, and step 6 proves it.
 3. The patch is mapped onto the spare types alone, and each of its cells
    goes to the nearest free spare of its type. A cell must lie within the
    level's reach of the middle of the pins that it joins. A new flop must be on an
