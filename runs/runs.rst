@@ -634,6 +634,76 @@ tiles.
      - --
      - 0
      - 32 spares used, +2,519.3 um of wire
+   * - T12
+     - head_tile
+     - 453f307, clock input buffer (working build)
+     - GDS, build's final report
+     - +19.4 (SS)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - tile clock spread 24.4 ps
+   * - R14
+     - kriens_attn
+     - 453f307, hub trim after detailed routing, on T12
+     - GDS, build's final report
+     - +45.9 (SS)
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - flat skew 86.6 ps (41.9 ps nominal) on the build's files
+   * - T13, T14
+     - head_tile
+     - d26d8a8 (layout) and 966347d (release run), tile gate trim
+     - GDS and whole sign-off, recorded: SIGNOFF PASS
+     - +25.4 (SS)
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 19,447 synthesized, 23,246 placed, tile clock spread 21.9 ps
+   * - R15, S10
+     - kriens_attn
+     - d26d8a8 (layout) and 966347d (release run), on T13
+     - GDS and whole sign-off, recorded: SIGNOFF PASS
+     - +89.1 (SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 24,640 synthesized, 41,496 placed, flat skew 80.3 ps
+   * - K16
+     - kriens_attn
+     - bfe28de, compact outline with spares and the clock changes
+     - final global route
+     - +27.2 (SS)
+     - 0
+     - +28.9 (SS), +7.4 (FF)
+     - 7
+     - --
+     - compact outline not routed
+   * - X3
+     - head_tile
+     - 1be3098, metal-only trial on T13, net-level method
+     - whole sign-off with ``[frozen]``, recorded: SIGNOFF PASS
+     - +25.4 (SS)
+     - 0
+     - +8.4 (FF)
+     - --
+     - 0
+     - 2 spares used, +34.9 um of wire
+   * - S11
+     - kriens_attn
+     - 1be3098, R15 with X3's tile views, GDS and RTL
+     - whole sign-off, recorded: SIGNOFF PASS
+     - +89.1 (SS)
+     - 0
+     - +7.9 (FF)
+     - --
+     - 0
+     - levels on X3's tile run
 
 RTL freeze
 ----------
@@ -678,5 +748,10 @@ Records of the runs that decided something:
   that place the clusters, in the record "Spare cells".
 * Release 1.2: T11 and S9 from one ``make signoff`` of a clean clone,
   stopped at the flat clock skew, in the record "Release 1.2".
-* Metal-only changes: X1 and X2, one trial at each level, in the record
-  "Metal-only change trials".
+* Metal-only changes: X1 and X2, one trial at each level, and X3 with
+  the top's sign-off S11 on X3's tile, in the record "Metal-only change
+  trials".
+* Release 1.2, second run: T12 and R14, T13 and R15, the tile's clock
+  input buffer and the clock trim, and T14 and S10 from one ``make
+  signoff`` of a clean clone, stopped at the hand-off's view check, in the
+  record "Release 1.2".

@@ -1,18 +1,32 @@
 name,figure,value
 head_tile,bench_bank_latency_cycles,6
 head_tile,bench_layer_cycles,88764
-head_tile,cell_area_um2,3629.37
+head_tile,cell_area_um2,3631.62
 head_tile,core_area_um2,17503.3
 head_tile,die_area_um2,18114.8
 head_tile,excepted_endpoints,0
 head_tile,exceptions,2
-head_tile,hold_slack_ns,0.008196
+head_tile,hold_slack_ns,0.008442
 head_tile,period_ns,0.909
-head_tile,power_mw,54.8681
-head_tile,setup_slack_ns,0.026441
+head_tile,power_mw,54.9177
+head_tile,setup_slack_ns,0.025413
 head_tile,synth_cells,19447
 head_tile,timed_endpoints,21368
-head_tile,wire_length_um,176339
+head_tile,wire_length_um,176090
+head_tile-eco-head_tile_age,bench_bank_latency_cycles,6
+head_tile-eco-head_tile_age,bench_layer_cycles,88764
+head_tile-eco-head_tile_age,cell_area_um2,3631.62
+head_tile-eco-head_tile_age,core_area_um2,17503.3
+head_tile-eco-head_tile_age,die_area_um2,18114.8
+head_tile-eco-head_tile_age,excepted_endpoints,0
+head_tile-eco-head_tile_age,exceptions,2
+head_tile-eco-head_tile_age,hold_slack_ns,0.008442
+head_tile-eco-head_tile_age,period_ns,0.909
+head_tile-eco-head_tile_age,power_mw,54.9178
+head_tile-eco-head_tile_age,setup_slack_ns,0.025413
+head_tile-eco-head_tile_age,synth_cells,19449
+head_tile-eco-head_tile_age,timed_endpoints,21368
+head_tile-eco-head_tile_age,wire_length_um,176125
 head_tile-eco-head_tile_trial,bench_bank_latency_cycles,6
 head_tile-eco-head_tile_trial,bench_layer_cycles,88764
 head_tile-eco-head_tile_trial,cell_area_um2,3629.37
@@ -29,19 +43,19 @@ head_tile-eco-head_tile_trial,timed_endpoints,21370
 head_tile-eco-head_tile_trial,wire_length_um,176764
 kriens_attn,bench_bank_latency_cycles,6
 kriens_attn,bench_layer_cycles,88764
-kriens_attn,cell_area_um2,6243.13
+kriens_attn,cell_area_um2,6249.27
 kriens_attn,core_area_um2,198652
 kriens_attn,die_area_um2,200610
 kriens_attn,excepted_endpoints,1586
 kriens_attn,exceptions,12
-kriens_attn,hold_slack_ns,0.007462
+kriens_attn,hold_slack_ns,0.007868
 kriens_attn,max_delays_ns,10.909
 kriens_attn,period_ns,0.909
-kriens_attn,power_mw,296.304
-kriens_attn,setup_slack_ns,0.097024
-kriens_attn,synth_cells,24648
-kriens_attn,timed_endpoints,41017
-kriens_attn,wire_length_um,1.03177e+06
+kriens_attn,power_mw,296.516
+kriens_attn,setup_slack_ns,0.089059
+kriens_attn,synth_cells,24640
+kriens_attn,timed_endpoints,41015
+kriens_attn,wire_length_um,1.03817e+06
 kriens_attn-eco-kriens_attn_trial,bench_bank_latency_cycles,6
 kriens_attn-eco-kriens_attn_trial,bench_layer_cycles,88764
 kriens_attn-eco-kriens_attn_trial,cell_area_um2,6243.13
@@ -57,3 +71,18 @@ kriens_attn-eco-kriens_attn_trial,setup_slack_ns,0.097157
 kriens_attn-eco-kriens_attn_trial,synth_cells,25095
 kriens_attn-eco-kriens_attn_trial,timed_endpoints,41019
 kriens_attn-eco-kriens_attn_trial,wire_length_um,1.03429e+06
+kriens_attn-tile-eco-head_tile_age,bench_bank_latency_cycles,6
+kriens_attn-tile-eco-head_tile_age,bench_layer_cycles,88764
+kriens_attn-tile-eco-head_tile_age,cell_area_um2,6249.27
+kriens_attn-tile-eco-head_tile_age,core_area_um2,198652
+kriens_attn-tile-eco-head_tile_age,die_area_um2,200610
+kriens_attn-tile-eco-head_tile_age,excepted_endpoints,1586
+kriens_attn-tile-eco-head_tile_age,exceptions,12
+kriens_attn-tile-eco-head_tile_age,hold_slack_ns,0.007868
+kriens_attn-tile-eco-head_tile_age,max_delays_ns,10.909
+kriens_attn-tile-eco-head_tile_age,period_ns,0.909
+kriens_attn-tile-eco-head_tile_age,power_mw,296.517
+kriens_attn-tile-eco-head_tile_age,setup_slack_ns,0.089059
+kriens_attn-tile-eco-head_tile_age,synth_cells,24640
+kriens_attn-tile-eco-head_tile_age,timed_endpoints,41015
+kriens_attn-tile-eco-head_tile_age,wire_length_um,1.03817e+06
