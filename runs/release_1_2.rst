@@ -104,7 +104,9 @@ within 5.8 ps. For ``apb_paddr[8]`` the routed top gives 1,100.9 ps
 (1,141.1 ps of data path through a chain of RVT repair buffers, 36.8 ps of
 setup, 77.0 ps of capture clock); the view's setup table gives 1,111.4 ps
 at its first slew index and moves by only 1 to 2 ps a step, so the
-difference is a constant offset and not an interpolation. The view is the
+difference is a constant offset and not an interpolation. Over the 323
+endpoints that the input reaches, pairing the latest data arrival with the
+earliest capture requirement would account for 0.3 ps of it only. The view is the
 pessimistic side, on inputs with 4.6 ns of slack, but the check is two-sided
 and was not relaxed. Its cause was not traced; in release 1.1 the same
 group differed by 0.5 ps, with 976 ps of setup against 1,167 ps now.
