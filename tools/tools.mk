@@ -9,3 +9,7 @@ SYNTH_COMMAND  = $(GATESYN) tools/synth.tcl
 LAYPNR       ?= /usr/local/bin/laypnr
 export OPENROAD_EXE := $(LAYPNR)
 PNR_COMMAND   = $(LAYPNR) -exit -no_init -threads $(NUM_CORES)
+
+# Timer settings under which the top's timing views read as sign-off times
+# the top (flow/common/timing_view.tcl)
+VIEW_SETTINGS := tools/view_settings.tcl
