@@ -13,8 +13,10 @@ $(foreach level,$(LEVELS),$(eval HANDOFF_FINAL_$(level) ?= $(BUILD)/$(level)/fin
 $(foreach level,$(LEVELS),$(eval HANDOFF_ODB_$(level) ?= $(call results_of,$(level))/6_final.odb))
 $(foreach level,$(LEVELS),$(eval HANDOFF_SIGNOFF_$(level) ?= $(BUILD)/signoff/$(level)))
 
-# The view check compares each port group at both corners. The two timers
-# differ by up to about 6 ps on a hold figure of the same layout.
+# The view check compares each port group at both corners. With the view's
+# timer set to read the inputs of a gate as sign-off does (VIEW_SETTINGS),
+# the two timers differed by at most 1.0 ps on release 1.2's top; the router's
+# default had put 10.5 ps on the APB setup figures.
 VIEW_TOLERANCE_PS       ?= 10
 VIEW_GROUPS_kriens_attn := npu_in_ npu_out_ apb_ scan_ rst_n presetn
 
@@ -127,12 +129,12 @@ define timing_view
 @mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 IN_ODB=$(HANDOFF_ODB_$(1)) IN_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef IN_SDC=$(SDC_$(1)) \
 LIBS="$(call corner_libs,$(corner_tag_$(2))) $(SRAM_LIBS) $(call tile_lib_of,$(1),$(2))" CORNER=$(2) SIGNOFF_MODE=func \
-LEVEL=$(1) OUT_LIB=$(HANDOFF)/$(1)/$(1)_$(2).lib OUT_LEF=$(3) \
+LEVEL=$(1) OUT_LIB=$(HANDOFF)/$(1)/$(1)_$(2).lib OUT_LEF=$(3) VIEW_SETTINGS=$(VIEW_SETTINGS) \
 $(PNR_COMMAND) flow/common/timing_view.tcl > $(HANDOFF_WORK)/$(1)/view_$(2).log 2>&1 \
 || { tail -20 $(HANDOFF_WORK)/$(1)/view_$(2).log; exit 1; }
 endef
 
-TOP_VIEW_INPUTS := $(HANDOFF_ODB_kriens_attn) $(SDC_kriens_attn) flow/common/timing_view.tcl
+TOP_VIEW_INPUTS := $(HANDOFF_ODB_kriens_attn) $(SDC_kriens_attn) flow/common/timing_view.tcl $(VIEW_SETTINGS)
 
 $(HANDOFF)/kriens_attn/kriens_attn_slow.lib $(HANDOFF)/kriens_attn/kriens_attn.lef &: $(TOP_VIEW_INPUTS) \
 	$(HANDOFF)/kriens_attn/kriens_attn_slow.spef $(TILE_SLOW_LIB)

@@ -15,6 +15,8 @@ set_propagated_clock [all_clocks]
 # every arc, and the parent brings its own.
 set_clock_latency -source 0 [all_clocks]
 set level $::env(LEVEL)
+# The timer's settings under which the view reads as sign-off times the level
+source $::env(VIEW_SETTINGS)
 write_timing_model -library_name ${level}_$::env(CORNER) -cell_name $level $::env(OUT_LIB)
 
 # LAYOUT VIEW
