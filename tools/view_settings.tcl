@@ -6,8 +6,8 @@
 # switching together, which slows such a gate. Sign-off's timer times them
 # one by one. The view stands for the routed top as sign-off times it, so it
 # takes sign-off's reading. On release 1.2's top the default put 8.97 ps
-# (9.4 ps derated) on one AO32x2 whose B inputs one buffer drives, on the
-# APB read path, and the slow view's setup on apb_paddr[4] and [6..9] came
+# (9.4 ps derated) on one AO32x2 whose A1 and B1 inputs one buffer drives,
+# on the APB read path, and the slow view's setup on apb_paddr[4] and [6..9] came
 # out 10.5 ps above the routed top's.
 set_joint_inputs 0
 puts "View settings: inputs of a gate timed one by one"
