@@ -317,7 +317,7 @@ count. The cases that showed a fault:
        hub's balance, not from the spare flops; with the tile's clock input
        buffer and the trim after detailed routing release 1.2 has 80.3 ps
        (record "Release 1.2").
-     - Runs T11 and S9 (failed), T14 and S10, flat clock script
+     - Runs T11 and S9 (failed), T15 and S12, flat clock script
    * - 33
      - Clusters moved off a macro would land on its pin face and in the
        store's channels.
@@ -376,9 +376,13 @@ count. The cases that showed a fault:
        stage signed off only the tile.
      - high
      - The specification requires the top's sign-off with the new tile
-       views and the flat checks after a tile change. The tile trial is
-       not released, so this was not run for it.
-     - None; the tile trial is not released
+       views and the flat checks after a tile change. ``make
+       eco-top-head_tile`` writes the changed tile's views, merges its GDS
+       into the released top without a change of the top's own layout,
+       and signs the top off with its own output folder. Trial X3's tile
+       gave SIGNOFF PASS at the top (``levels`` on X3's own run), and the
+       flat timing, flat clock and tile budgets passed on it.
+     - Trial X3 and run S11 (``runs/eco_trials.rst``)
    * - 41
      - "Base layers" for ASAP7 needed a list of layers, and antenna repair
        would add diodes.

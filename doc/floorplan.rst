@@ -14,7 +14,7 @@ reads the store.
    :width: 600
    :alt: Routed top level, store along the north edge, tiles along the south
 
-   The routed top of the release 1.2 run (layout R15), north up. The west strip under the hub holds
+   The routed top of release 1.2 (layout R15), north up. The west strip under the hub holds
    no cells: the placer keeps the NPU links' logic in the hub, nearer the
    store.
 
@@ -260,7 +260,7 @@ Tile
    :width: 300
    :alt: Routed tile, key macros west, value macros east, score pair south
 
-   The routed tile of the release 1.2 run (layout T13), north up.
+   The routed tile of release 1.2 (layout T13), north up.
 
 All four copies share one outline of 96.667 x 187.394 um (18,115 um2)
 with a core of 94.50 x 185.22 um, set at RTL freeze by 53% starting

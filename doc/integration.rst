@@ -53,18 +53,23 @@ The top's Liberty views are timed with sign-off's parasitics of their
 corner. Their arcs hold the block's own clock tree and no source latency,
 so the SoC adds only its own arrival at the clock pins. The tile's views
 are the ones that the top was built and timed with, written from the
-routed tile with the flow's own extraction. The corners are slow (SS,
+routed tile with the flow's own extraction and the router's default
+reading of inputs that one signal drives, which is up to 2.6 ps more
+pessimistic than sign-off's. The corners are slow (SS,
 0.63 V, 100 C) and fast (FF).
 
 The view check (``view_check.txt``, ``scripts/compare_views.py``) compares
 the top's Liberty views with the routed top, timed with sign-off's
-parasitics, for every port group at both corners. In the release 1.1 run
-no row differed by more than its 10 ps tolerance. The largest difference
-was 9.8 ps at the slow corner and 3.7 ps at the fast one, both on the hold
-of one APB input (``apb_paddr[5]``), and every other within 1.2 ps. The
-check was seen failing on a view with one arc moved by 40 ps. Each figure
-below is the group's worst figure in the view and in the routed top, in ps
-(for outputs, the latest and earliest arrival from the clock edge):
+parasitics, for every port group at both corners, with a tolerance of
+10 ps. The session that writes the views times the inputs of a gate that
+one signal drives one by one, as sign-off does (``tools/view_settings.tcl``);
+with the router's default, the slow view's APB address setup stood 10.5 ps
+above the routed top's and the check failed (``runs/release_1_2.rst``). In
+release 1.2's release run the largest difference was 1.0 ps (slow,
+``npu_out_`` late arrival). The check was seen failing on a view with one
+arc moved by 40 ps, and on that 10.5 ps offset. Each figure below is the
+group's worst figure in the view and in the routed top, in ps (for
+outputs, the latest and earliest arrival from the clock edge):
 
 .. list-table::
    :header-rows: 1
@@ -75,48 +80,48 @@ below is the group's worst figure in the view and in the routed top, in ps
      - Fast, view / routed
    * - ``apb_`` (``pclk``)
      - setup
-     - 976.3 / 976.2
-     - 466.1 / 466.1
+     - 1167.1 / 1167.0
+     - 583.6 / 583.4
    * - ``apb_`` (``pclk``)
      - hold
-     - 8.8 / 8.7
-     - 19.9 / 19.9
+     - 27.3 / 27.3
+     - 31.7 / 31.7
    * - ``npu_in_``
      - setup
-     - -92.5 / -92.4
-     - -123.8 / -123.8
+     - -162.7 / -162.8
+     - -149.2 / -149.2
    * - ``npu_in_``
      - hold
-     - 312.8 / 312.8
-     - 227.3 / 227.3
+     - 345.9 / 346.0
+     - 241.6 / 241.5
    * - ``npu_out_ready``
      - setup
-     - -129.3 / -129.4
-     - -138.9 / -138.9
+     - -177.0 / -176.9
+     - -156.8 / -156.8
    * - ``npu_out_ready``
      - hold
-     - 248.8 / 248.8
-     - 206.6 / 206.6
+     - 298.5 / 298.5
+     - 230.1 / 230.2
    * - ``npu_out_`` outputs
      - late arrival
-     - 728.4 / 728.1
-     - 446.0 / 445.8
+     - 725.7 / 725.1
+     - 441.2 / 441.0
    * - ``npu_out_`` outputs
      - early arrival
-     - 512.0 / 512.3
-     - 328.2 / 328.4
+     - 536.4 / 536.9
+     - 333.3 / 333.4
    * - ``scan_in[15:0]``
      - setup
-     - -71.2 / -71.2
-     - -120.3 / -120.3
+     - -147.1 / -147.1
+     - -143.2 / -143.1
    * - ``scan_in[15:0]``
      - hold
-     - 294.5 / 294.5
-     - 220.1 / 220.1
+     - 320.9 / 320.8
+     - 226.4 / 226.4
    * - ``rst_n``
      - max_delay
-     - 599.7 / 599.8
-     - 519.7 / 519.6
+     - 678.1 / 677.8
+     - 590.6 / 590.4
 
 Placing the block
 -----------------
@@ -135,7 +140,8 @@ Clock
 ``clk`` drives a trunk to a central tap, from which balanced branches
 reach the four tile clock pins and the hub, whose sinks are brought level
 with the tiles' sinks and trimmed after detailed routing. The figures are
-those of the release 1.2 run (layouts T13 and R15, sign-off S10). ``pclk`` has a plain tree from its port. The two
+those of release 1.2's release run (layouts T13 and R15, sign-off S12).
+``pclk`` has a plain tree from its port. The two
 clocks are asynchronous and meet only in two handshakes over two-flop
 synchronizers. The constraints bound every crossing path to one ``clk``
 period. The specification (section "Budgets") allows at most 595 ps of
@@ -220,11 +226,11 @@ joins from above.
      - Measured, VDD and VSS
    * - Tile, from its M7 pins to its cells
      - 1.0%
-     - 0.80% (5.63 mV) and 0.89% (6.20 mV), release 1.2 run
+     - 0.80% (5.63 mV) and 0.89% (6.20 mV), release run T15
    * - Top, from the feed points to the tile pins and to its own cells
        and macros
      - 2.0%
-     - 1.57% (11.0 mV) and 1.48% (10.4 mV), release 1.2 run
+     - 1.57% (11.0 mV) and 1.48% (10.4 mV), release run S12
    * - Total per rail
      - 3.0%
      - 2.37% and 2.37%
@@ -272,7 +278,7 @@ The NPU and APB budgets are those of the interface note. The tile's ports
 are budgeted from the mean clock arrival at the tile's registers. The
 top-side delay of each port group is timed flat on the final top at the
 slow corner in the func mode, and the margin is the budget less that
-delay. The figures are those of the release 1.2 run (tile T13, top R15).
+delay. The figures are those of release 1.2's release run (tile T13, top R15).
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +345,7 @@ delay. The figures are those of the release 1.2 run (tile T13, top R15).
      - 216.6
 
 ``doc/tile_budgets.csv`` holds the same table as the ``tile-budgets`` check
-(``scripts/tile_budgets.tcl``) wrote it in the release 1.2 run, and the
+(``scripts/tile_budgets.tcl``) wrote it in release 1.2's release run, and the
 hand-off copies the table of its own build. Every group meets its budget.
 ``qrd_`` keeps the least margin, 61.0 ps, so a tile rebuilt alone must keep
 its side of ``qrd_`` within the 239 ps that the budget leaves it, or the
@@ -492,6 +498,11 @@ Caveats
 * The tile's views rest on the flow's own extraction. For the top's ports
   that extraction moved figures by up to 30 ps against sign-off's, and
   only the top's views are checked against their layout.
+* The tile's views time two inputs of a gate that one signal drives as
+  switching together, which sign-off does not. Written as sign-off reads
+  them, they came out lower by at most 2.6 ps (the minimum period) and
+  1.2 ps on a port (``out_ready`` hold), so the handed-off tile views are
+  the more pessimistic.
 * The views cover the func mode. Shift timing at the boundary comes from
   the shift constraints alone.
 * The handed-off constraints read the sign-off command's own file for the
@@ -501,19 +512,14 @@ Caveats
 Sign-off status
 ---------------
 
-Release 1.1 (``make signoff`` from a clean clone of commit 4b2e6bb) is
-the release: SIGNOFF PASS for the tile and for the top, every project
-check passing, an empty ``signoff/pending``, hand-off views written and the
-sign-off command's release bars (``--release``) passed at both levels. It
-holds no spare cells.
-
-Release 1.2 adds the spare cells. Its run from a clean clone of commit
-966347d gave SIGNOFF PASS for the tile and for the top, and every project
-check passed on those layouts with an empty ``signoff/pending``; the top's
-final global route had no overflow, and detailed routing ended with no
-violation. Its hand-off failed the view check of the top's timing views
-(the APB address setup at the slow corner, 10.5 ps against a tolerance of
-10 ps), so release 1.2 was not made, its views are not handed off, and
-``--release`` was not run (``runs/release_1_2.rst``). The figures of this
-note are those of that run, since they describe the block as it will be
-handed off once the view agrees.
+Release 1.2 (``make signoff`` from a clean clone of commit 7a7353a) is
+the release: SIGNOFF PASS for the tile and for the top (runs T15 and
+S12), every project check passing, an empty ``signoff/pending``, the
+hand-off views and pin order written with the view check within 1.0 ps,
+and the sign-off command's release bars (``--release``, runs T16 and S13)
+passed at both levels. The top's final global route had no overflow, and
+detailed routing ended with no violation. It adds the spare cells and the
+metal-only change stage to release 1.1 (commit 4b2e6bb), whose layouts
+hold no spares. A run of commit 966347d had built the same GDS and failed
+only the view check, by 0.5 ps (``runs/release_1_2.rst``). The figures of
+this note are those of release 1.2's release run.

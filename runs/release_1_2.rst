@@ -5,50 +5,57 @@ Release 1.2 adds spare cells to both levels, with the metal-only change
 stage that uses them. Its first clean run (the candidate, commit e8f6ba0,
 runs T11 and S9) missed the flat clock skew with 104.5 ps against 100 ps.
 The cause was found in the tile's clock root and in the top's balance of
-its hub, and both were cured in the clock scripts. One clean run of commit
+its hub, and both were cured in the clock scripts. A clean run of commit
 966347d (layouts T13 and R15, sign-off runs T14 and S10) then met the skew
 with 80.3 ps and passed both sign-offs and every project check, but its
 hand-off step failed the view check of the top's timing views by 0.5 ps.
-Release 1.2 was therefore not made, and release 1.1 (commit 4b2e6bb)
-stays the release. The RTL did not change.
+The router wrote those views with a timing term that sign-off does not
+count; commit 7a7353a writes them as sign-off times the top. One clean run
+of commit 7a7353a (sign-off runs T15 and S12, on the same GDS) passed every
+step, and the release bars (runs T16 and S13) passed at both levels:
+release 1.2 is the release. The RTL did not change.
 
 Release run
 -----------
 
-One ``make signoff`` from a clean clone of commit 966347d, cloned beside
+One ``make signoff`` from a clean clone of commit 7a7353a, cloned beside
 the project checkout so that sign-off's lock check compared the locked
-limits, with an empty ``build/``, on this machine on 8 threads. It rebuilt
-both levels (tile GDS a085eb6798047488, top ca6b1f3f12ea35ff, first 16 hex
-digits of SHA-256), signed both off whole with ``--record``, and ran every
-project check on sign-off's final netlists and parasitics, with
-``signoff/pending`` empty. The hand-off step then failed. From
+limits, with an empty ``build/``, on this machine on 8 threads, in 4,645 s
+(04:32 to 05:49 UTC). It rebuilt both levels to the same GDS as the run of
+966347d (tile a085eb6798047488, top ca6b1f3f12ea35ff, first 16 hex digits
+of SHA-256), signed both off whole with ``--record`` (the figures equalled
+the recorded ones, so ``runs/signoff.csv`` did not change), ran every
+project check on sign-off's final netlists and parasitics with
+``signoff/pending`` empty, and wrote the hand-off. From
 ``build/signoff/summary.txt``:
 
 .. code-block:: text
 
    step                     result    seconds  command
-   build                    PASS          262  make final-head_tile abstract-head_tile final-kriens_attn
-   signoff_head_tile        PASS          797  signoff run signoff/head_tile.toml --record -j 8 --out build/signoff/head_tile
-   signoff_kriens_attn      PASS         2500  signoff run signoff/kriens_attn.toml -D outline=wide --record -j 8 --out build/signoff/kriens_attn
-   flat_timing              PASS          401  make -k flat-timing CHECK_STAGE=final CHECK_THREADS=4
-   flat_clock               PASS          112  make -k clock-flat CHECK_STAGE=final CHECK_THREADS=4
-   tile_clock               PASS           19  make -k clock-tile CHECK_STAGE=final CHECK_THREADS=4
-   tile_budgets             PASS          102  make -k tile-budgets CHECK_STAGE=final CHECK_THREADS=4
+   build                    PASS          282  make final-head_tile abstract-head_tile final-kriens_attn
+   signoff_head_tile        PASS          842  signoff run signoff/head_tile.toml --record -j 8 --out build/signoff/head_tile
+   signoff_kriens_attn      PASS         2540  signoff run signoff/kriens_attn.toml -D outline=wide --record -j 8 --out build/signoff/kriens_attn
+   flat_timing              PASS          440  make -k flat-timing CHECK_STAGE=final CHECK_THREADS=4
+   flat_clock               PASS          107  make -k clock-flat CHECK_STAGE=final CHECK_THREADS=4
+   tile_clock               PASS           20  make -k clock-tile CHECK_STAGE=final CHECK_THREADS=4
+   tile_budgets             PASS           95  make -k tile-budgets CHECK_STAGE=final CHECK_THREADS=4
    vt_share                 PASS            2  make -k vt-share CHECK_STAGE=final CHECK_THREADS=4
    reset_x                  PASS            1  make -k reset-x CHECK_STAGE=final CHECK_THREADS=4
-   scan_shift               PASS          177  make -k scan-shift CHECK_STAGE=final CHECK_THREADS=4
+   scan_shift               PASS          161  make -k scan-shift CHECK_STAGE=final CHECK_THREADS=4
    spare_reach              PASS            3  make -k spare-reach CHECK_STAGE=final CHECK_THREADS=4
    floorplan_head_tile      PASS            1  make -k check-head_tile CHECK_STAGE=final CHECK_THREADS=4
-   floorplan_kriens_attn    PASS            5  make -k check-kriens_attn CHECK_STAGE=final CHECK_THREADS=4
-   handoff                  FAIL          164  make handoff
-   signoff: FAIL at handoff
+   floorplan_kriens_attn    PASS            4  make -k check-kriens_attn CHECK_STAGE=final CHECK_THREADS=4
+   handoff                  PASS          145  make handoff
+   signoff: every step passed or is listed as pending
 
-A first clean run of commit d26d8a8 built the same GDS and passed both
-sign-offs and the flat and tile clock, flat timing, budget, SLVT and reset
-checks, but stopped at the scan shift check: the clock trim had made two
-clock gates LVT or SLVT, and the check had a model only for the RVT gate.
-Commit 966347d gives each flavour of the gate that model, and the run was
-made again from a new clean clone.
+Flat timing, from the step's log:
+
+.. code-block:: text
+
+   flat func  slow setup worst    +25.4 TNS        0.0  hold worst   +15.8 TNS      0.0  unannotated 0  PASS
+   flat func  fast setup worst   +250.1 TNS        0.0  hold worst    +7.9 TNS      0.0  unannotated 0  PASS
+   flat shift slow setup worst  +4581.6 TNS        0.0  hold worst   +15.8 TNS      0.0  unannotated 0  PASS
+   flat shift fast setup worst  +4796.5 TNS        0.0  hold worst    +7.9 TNS      0.0  unannotated 0  PASS
 
 The flat clock and the tile clock:
 
@@ -61,10 +68,10 @@ The flat clock and the tile clock:
 
    clock clk  4896 sinks, 6 of them macro pins, OCV 0%          (tile alone)
    latest arrival      191.7 ps  limit 240.0  ok   at u_ctrl.g_mask[9].word[7]$_DFF_P_/CLK
-   earliest arrival    169.9 ps               at u_kv.key_q[209]$_DFF_P_/CLK
+   earliest arrival    169.9 ps               at u_tile1/u_kv.key_q[209]$_DFF_P_/CLK
    skew                 21.9 ps  limit  25.0  ok
 
-Signed off:
+Signed off (runs T15 and S12):
 
 .. code-block:: text
 
@@ -79,38 +86,89 @@ Signed off:
    setup_slack_ns=0.089059 hold_slack_ns=0.007868 timed_endpoints=41015 exceptions=12 excepted_endpoints=1586
    max_delays_ns=10.909
 
-The rows of ``head_tile`` and ``kriens_attn`` in ``runs/signoff.csv`` are
-these two runs'; the change trials' rows stand under their own names.
+Both runs' lock check passed (3 of 3 items). The rows of ``head_tile`` and
+``kriens_attn`` in ``runs/signoff.csv`` are these runs' (and the run of
+966347d's, which gave the same figures); the change trials' rows stand
+under their own names.
 
 Hand-off
 --------
 
-The hand-off wrote the views of both levels, and its check of the top's
-timing views against the routed top stopped with one row beyond its 10 ps
-tolerance (``build/handoff/kriens_attn/view_check.txt``, deleted by make
-on the failure and read from the step's log):
+The hand-off wrote the views of both levels and the pin order, checked
+that sign-off read exactly the handed-off files, and its check of the
+top's timing views against the routed top passed at both corners. The
+largest difference of any port group was 1.0 ps (slow, ``npu_out_`` late
+arrival); the APB address setup, which had failed, now differs by 0.2 ps.
+From ``build/handoff/kriens_attn/view_check.txt``:
 
 .. code-block:: text
 
    corner group     check         from    ports     view   routed    diff  result worst port
-   slow   apb_      setup         pclk       45   1177.4   1167.0   +10.5  FAIL   apb_paddr[8]
-   1 rows beyond the tolerance or without a figure on one side
+   slow   apb_      hold          pclk       45     27.3     27.3    -0.2  ok     apb_pwdata[4]
+   slow   apb_      setup         pclk       45   1167.1   1167.0    +0.2  ok     apb_paddr[9]
+   slow   npu_in_   late          clk         1    700.3    699.5    +0.9  ok     npu_in_ready
+   slow   npu_out_  late          clk       267    725.7    725.1    +1.0  ok     npu_out_data[87]
+   fast   apb_      setup         pclk       45    583.6    583.4    +0.4  ok     apb_paddr[10]
+   fast   npu_out_  late          clk       267    441.2    441.0    +0.6  ok     npu_out_data[60]
+   0 rows beyond the tolerance or without a figure on one side
 
-Five address inputs, ``apb_paddr[4]`` and ``apb_paddr[6]`` to
-``apb_paddr[9]``, read 10.4 to
-10.5 ps more setup in the view than in the routed top at the slow corner
-(6.4 to 6.5 ps at the fast one), and every other row of both corners lies
-within 5.8 ps. For ``apb_paddr[8]`` the routed top gives 1,100.9 ps
-(1,141.1 ps of data path through a chain of RVT repair buffers, 36.8 ps of
-setup, 77.0 ps of capture clock); the view's setup table gives 1,111.4 ps
-at its first slew index and moves by only 1 to 2 ps a step, so the
-difference is a constant offset and not an interpolation. Over the 323
-endpoints that the input reaches, pairing the latest data arrival with the
-earliest capture requirement would account for 0.3 ps of it only. The view is the
-pessimistic side, on inputs with 4.6 ns of slack, but the check is two-sided
-and was not relaxed. Its cause was not traced; in release 1.1 the same
-group differed by 0.5 ps, with 976 ps of setup against 1,167 ps now.
-``--release`` was not run, since the release run had failed.
+Cause of the view check's failure
+---------------------------------
+
+In the run of 966347d the slow view gave ``apb_paddr[4]`` and
+``apb_paddr[6]`` to ``[9]`` 10.4 to 10.5 ps more setup than the routed top
+(6.4 to 6.5 ps at the fast corner), against a tolerance of 10 ps. The
+offset was traced on that run's build, arc by arc along the worst path of
+``apb_paddr[8]``, through ``_38309_`` to ``u_apb_regs.apb_prdata[25]``:
+
+* The router's session that writes the view and OpenSTA, which times the
+  routed top in the check, read the same database, the same sign-off
+  parasitics and the same constraints, and agreed within 0.3 ps on every
+  arc but one: the AO32x2 ``_38309_`` took 139.3 ps in the router and
+  129.9 ps in OpenSTA, with the same load (14.31 fF) and input slew.
+* That gate's inputs A1 and B1 are both driven by one net (``net8027``,
+  from ``rebuffer8044``). The router times such inputs as switching
+  together by default, and its delay report of the arc added 8.97 ps for
+  it (9.4 ps with the 5% late derate). OpenSTA and OpenROAD, read from the
+  netlist or from sign-off's own database, time the inputs one by one.
+* Sign-off's own setup report of that path (``timing/func/SS/setup.rpt``
+  of run S10) carries the arc at 129.9 ps, as OpenSTA does. The view was
+  thus pessimistic against sign-off, and the routed side of the check was
+  right.
+* The worst paths of the four other address inputs pass the same arc
+  (B1 to Y of ``_38309_``) into the same register, hence one offset for
+  all five. In release 1.1 the check's largest difference was 9.8 ps, on
+  the hold of ``apb_paddr[5]`` at the slow corner; whether the same term
+  caused it was not traced.
+
+Fix (commits e46a820 and 7a7353a): the session that writes each of the
+top's views sets the router to time the inputs of a gate one by one
+(``tools/view_settings.tcl``, read by ``flow/common/timing_view.tcl``),
+which is sign-off's reading. On the same layouts the slow view's setup on
+those inputs fell by 10.26 ps, and the largest difference of the check fell
+from 10.5 to 1.0 ps. The tolerance stayed 10 ps.
+
+The tile's views, which the top was built and signed off with, are still
+written with the router's default. Written with the new setting on the
+same tile, they differ by at most 2.6 ps (the minimum period, slow) and
+1.2 ps on a port (``out_ready`` hold, slow; 0.4 ps fast), each lower, so
+the handed-off tile views are the more pessimistic. Changing them would
+lay out the top anew, which this release did not do.
+
+Release bars
+------------
+
+On the same build, ``signoff run signoff/NAME.toml --release -j 14 --out
+build/release/NAME`` ran whole at each level, one after the other:
+
+.. code-block:: text
+
+   SIGNOFF PASS head_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults     (614 s, run T16)
+   SIGNOFF PASS kriens_attn: 30 passed; not applicable: frozen, antenna, rebuilt, faults           (1,965 s, run S13)
+
+Both runs' lock check passed (3 of 3 items), and their record check,
+which reads ``runs/signoff.csv``, passed (16 of 16 items at the tile, 17
+of 17 at the top). Release 1.2 is the release.
 
 Cause of the candidate's skew
 -----------------------------
@@ -239,7 +297,8 @@ Release 1.1 against release 1.2
 -------------------------------
 
 Release 1.1 from its release run (T8, S6), the candidate from its clean
-run (T11, S9), the release 1.2 run from its run (T14, S10), and the
+run (T11, S9), release 1.2 from its release run (T15, S12; the run of
+966347d, T14 and S10, gave the same figures on the same GDS), and the
 project checks on those layouts.
 
 .. list-table::
@@ -249,7 +308,7 @@ project checks on those layouts.
    * - Figure
      - Release 1.1
      - Candidate
-     - Release 1.2 run
+     - Release 1.2
    * - Placed cells, tile and top (sign-off's count)
      - 23,002 and 38,809
      - 23,227 and 41,178
@@ -373,16 +432,29 @@ needed a placement rule of its own.
   paths that cross the tile in both builds. With the clock input buffer
   the pin has 2.47 fF again.
 * Tile drop on VSS: 0.73% in the candidate and 0.89% in release 1.2,
-  against 1.0%, at the clock leaf buffer ``clkbuf_leaf_73_clk``, which has
-  the same master and place in both. Why the current near it rose was not
-  traced.
+  against 1.0%, at the clock leaf buffer ``clkbuf_leaf_73_clk`` (76.3,
+  81.5 um), which has the same master and place in both, at the east end
+  of a row beside the value memories. Read from sign-off's own files of
+  both runs: the VSS grid is the same (17,335 special-wire shapes, none
+  added or removed), the power of the cells within 10 um of that point is
+  the same (0.616 and 0.620 mW, the buffer itself 0.0214 mW in both), and
+  the tile's power differs by 0.05 mW. The rise is regional: the worst
+  node of each 10 um square rose by about 1.1 mV over the 20 by 20 um
+  around the point, and by under 0.5 mV elsewhere. The solver's network
+  has 57 resistors fewer (348,138 against 348,195). Which connections those
+  are, and so why the drop rose, was not traced.
 
 What failed or went unchecked
 -----------------------------
 
-* The hand-off's view check failed by 0.5 ps (above), so release 1.2 was
-  not made and ``--release`` was not run. The hand-off views of these
-  layouts are not handed off.
+* The run of 966347d failed the hand-off's view check by 0.5 ps, from a
+  timing term in the router's view that sign-off does not count (above);
+  the release run of 7a7353a passed it.
+* The tile's hand-off views keep the router's default reading of inputs
+  that one signal drives, pessimistic by at most 2.6 ps against sign-off's
+  (above).
+* The project's own flat checks and the view check time in OpenSTA, and
+  sign-off in OpenROAD; on the traced path both gave the same arc delays.
 * The first clean run of commit d26d8a8 stopped at the scan shift check,
   which had no model for the faster clock gates; it passed after the fix
   on the same layouts.
@@ -390,7 +462,8 @@ What failed or went unchecked
   run, which read the candidate's flat skew 1.8 ps below sign-off's; the
   release run's own figures are those above.
 * The tile's drop on VSS rose from 0.73% to 0.89%, within 1.0%, at a clock
-  leaf buffer that did not move, and the cause was not traced.
+  leaf buffer that did not move, with the same grid and the same power
+  nearby; the cause was not traced.
 * The tile's SLVT share is 17.3%, within 35%; release 1.1's 11.0% came
   from a repair that its failing tree forced, and the flow has no step
   that recovers threshold voltage.

@@ -704,6 +704,26 @@ tiles.
      - --
      - 0
      - levels on X3's tile run
+   * - T15, T16
+     - head_tile
+     - 7a7353a, release run from a clean clone (layout T13 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS; T16 with ``--release``
+     - +25.4 (SS)
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - same GDS as T13
+   * - S12, S13
+     - kriens_attn
+     - 7a7353a, release run from a clean clone (layout R15 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS; S13 with ``--release``
+     - +89.1 (SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - same GDS as R15, view check within 1.0 ps
 
 RTL freeze
 ----------
@@ -755,3 +775,6 @@ Records of the runs that decided something:
   input buffer and the clock trim, and T14 and S10 from one ``make
   signoff`` of a clean clone, stopped at the hand-off's view check, in the
   record "Release 1.2".
+* Release 1.2, release run: T15 and S12 from one ``make signoff`` of a
+  clean clone of commit 7a7353a, with every step passing, and T16 and S13,
+  the release bars, in the record "Release 1.2".
