@@ -10,6 +10,6 @@ LAYPNR       ?= /usr/local/bin/laypnr
 export OPENROAD_EXE := $(LAYPNR)
 PNR_COMMAND   = $(LAYPNR) -exit -no_init -threads $(NUM_CORES)
 
-# Timer settings under which the top's timing views read as sign-off times
-# the top (flow/common/timing_view.tcl)
+# Timer settings under which the timing views read as sign-off times each
+# level (flow/common/abstract.tcl, flow/common/timing_view.tcl)
 VIEW_SETTINGS := tools/view_settings.tcl
