@@ -226,7 +226,7 @@ endef
 define write_views
 IN_ODB=$(call results_of,$(1))/6_final.odb IN_SPEF=$(BUILD)/$(1)/final/$(1).spef IN_SDC=$(SDC_$(1)) \
 LIBS="$(call corner_libs,$(corner_tag_$(2))) $(SRAM_LIBS)" CORNER=$(2) SIGNOFF_MODE=func OUT_DIR=$(BUILD)/$(1)/abstract \
-$(PNR_COMMAND) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract/$(2).log 2>&1 \
+VIEW_SETTINGS=$(VIEW_SETTINGS) $(PNR_COMMAND) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract/$(2).log 2>&1 \
 || { tail -20 $(BUILD)/$(1)/abstract/$(2).log; exit 1; }
 
 endef
@@ -303,7 +303,7 @@ $(BUILD)/%/final.done: $(BUILD)/%/final.key $(BUILD)/%/route.done
 abstract-head_tile: $(BUILD)/head_tile/abstract.done ;
 
 $(BUILD)/head_tile/abstract.key: FORCE
-	$(call write_key,$(SDC_head_tile) flow/common/abstract.tcl,slow typical fast func)
+	$(call write_key,$(SDC_head_tile) flow/common/abstract.tcl $(VIEW_SETTINGS),slow typical fast func)
 
 $(BUILD)/head_tile/abstract.done: $(BUILD)/head_tile/abstract.key $(BUILD)/head_tile/final.done
 	@mkdir -p $(TILE_VIEWS)

@@ -118,7 +118,7 @@ eco-top-inputs: FORCE
 define eco_tile_views
 IN_ODB=$(call eco_results,head_tile)/6_final.odb IN_SPEF=$(eco_tile)/final/head_tile.spef IN_SDC=$(SDC_head_tile) \
 LIBS="$(call corner_libs,$(corner_tag_$(1))) $(SRAM_LIBS)" CORNER=$(1) SIGNOFF_MODE=func OUT_DIR=$(eco_tile)/abstract \
-$(PNR_COMMAND) flow/common/abstract.tcl > $(eco_tile)/abstract/$(1).log 2>&1 \
+VIEW_SETTINGS=$(VIEW_SETTINGS) $(PNR_COMMAND) flow/common/abstract.tcl > $(eco_tile)/abstract/$(1).log 2>&1 \
 || { tail -20 $(eco_tile)/abstract/$(1).log; exit 1; }
 
 endef

@@ -18,6 +18,7 @@ $(foreach level,$(LEVELS),$(eval HANDOFF_SIGNOFF_$(level) ?= $(BUILD)/signoff/$(
 # the two timers differed by at most 1.0 ps on release 1.2's top; the router's
 # default had put 10.5 ps on the APB setup figures.
 VIEW_TOLERANCE_PS       ?= 10
+VIEW_GROUPS_head_tile   := ctl_ in_ live_ out_ prob_ qrd_ rst_ scan_
 VIEW_GROUPS_kriens_attn := npu_in_ npu_out_ apb_ scan_ rst_n presetn
 
 # GDS contents
@@ -46,7 +47,8 @@ handoff_inputs = $(addprefix $(HANDOFF_FINAL_$(1))/$(1).,gds def) $(HANDOFF_ODB_
 
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds gds_check.txt $(1).lef $(1)_slow.lib $(1)_fast.lib \
 	$(1).v $(1)_sim.v $(1)_slow.spef $(1)_fast.spef $(1)_func.sdc $(1)_shift.sdc pin_order.csv signoff_inputs.txt)
-HANDOFF_FILES_head_tile   := $(call handoff_files,head_tile) $(HANDOFF)/head_tile/tile_budgets.csv
+HANDOFF_FILES_head_tile   := $(call handoff_files,head_tile) $(HANDOFF)/head_tile/tile_budgets.csv \
+	$(HANDOFF)/head_tile/view_check.txt
 HANDOFF_FILES_kriens_attn := $(call handoff_files,kriens_attn) $(HANDOFF)/kriens_attn/view_check.txt
 
 .PHONY: handoff
@@ -157,18 +159,30 @@ $(call view_figures,$(1),$(2),$(1)_view,$(HANDOFF_WORK)/$(1)/$(1)_view.v,$(HANDO
 
 endef
 
+# Each level's check reads its handed-off views against its routed netlist
+# with sign-off's parasitics. The tile's views come from the flow's own
+# extraction, so its check also covers that difference.
+define view_check_level
+@mkdir -p $(HANDOFF_WORK)/$(1)
+python3 scripts/compare_views.py wrapper $(HANDOFF)/$(1)/$(1)_sim.v $(1) $(HANDOFF_WORK)/$(1)/$(1)_view.v
+$(foreach corner,slow fast,$(call view_check,$(1),$(corner)))
+python3 scripts/compare_views.py compare --cell $(1) --tolerance $(VIEW_TOLERANCE_PS) \
+  $(addprefix --group ,$(VIEW_GROUPS_$(1))) \
+  $(foreach corner,slow fast,--corner $(corner) $(HANDOFF_WORK)/$(1)/$(1)_view_$(corner).tsv \
+    $(HANDOFF_WORK)/$(1)/$(1)_$(corner).tsv) \
+  > $(HANDOFF)/$(1)/view_check.txt 2>&1; status=$$?; cat $(HANDOFF)/$(1)/view_check.txt; test $$status -eq 0
+endef
+
+VIEW_CHECK_INPUTS := scripts/compare_views.tcl scripts/compare_views.py scripts/read_design.tcl
+
+$(HANDOFF)/head_tile/view_check.txt: $(foreach corner,slow fast,$(HANDOFF)/head_tile/head_tile_$(corner).lib \
+	$(HANDOFF)/head_tile/head_tile_$(corner).spef) $(HANDOFF)/head_tile/head_tile_sim.v $(SDC_head_tile) $(VIEW_CHECK_INPUTS)
+	$(call view_check_level,head_tile)
+
 $(HANDOFF)/kriens_attn/view_check.txt: $(foreach corner,slow fast,$(HANDOFF)/kriens_attn/kriens_attn_$(corner).lib \
 	$(HANDOFF)/kriens_attn/kriens_attn_$(corner).spef) $(HANDOFF)/kriens_attn/kriens_attn_sim.v $(SDC_kriens_attn) \
-	$(TILE_SLOW_LIB) $(TILE_FAST_LIB) scripts/compare_views.tcl scripts/compare_views.py scripts/read_design.tcl
-	@mkdir -p $(HANDOFF_WORK)/kriens_attn
-	python3 scripts/compare_views.py wrapper $(HANDOFF)/kriens_attn/kriens_attn_sim.v kriens_attn \
-	  $(HANDOFF_WORK)/kriens_attn/kriens_attn_view.v
-	$(foreach corner,slow fast,$(call view_check,kriens_attn,$(corner)))
-	python3 scripts/compare_views.py compare --cell kriens_attn --tolerance $(VIEW_TOLERANCE_PS) \
-	  $(addprefix --group ,$(VIEW_GROUPS_kriens_attn)) \
-	  $(foreach corner,slow fast,--corner $(corner) $(HANDOFF_WORK)/kriens_attn/kriens_attn_view_$(corner).tsv \
-	    $(HANDOFF_WORK)/kriens_attn/kriens_attn_$(corner).tsv) \
-	  > $@ 2>&1; status=$$?; cat $@; test $$status -eq 0
+	$(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(VIEW_CHECK_INPUTS)
+	$(call view_check_level,kriens_attn)
 
 # RELEASE
 # Layouts, both sign-off runs, the project's checks and the hand-off, in that

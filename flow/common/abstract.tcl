@@ -15,6 +15,8 @@ set_propagated_clock [all_clocks]
 # every arc, and the top brings its own.
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNER)
+# The timer's settings under which the view reads as sign-off times the tile
+source $::env(VIEW_SETTINGS)
 write_timing_model -library_name head_tile_$corner -cell_name head_tile $::env(OUT_DIR)/head_tile_$corner.lib
 
 # LAYOUT VIEW
