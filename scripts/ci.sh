@@ -41,6 +41,11 @@ step function-head_tile signoff run signoff/head_tile.toml --only lock,design,be
   -j $lane_threads --out "$out/function-head_tile" &
 function_tile=$!
 
+# SCRIPT CASES
+# The hub model and the congestion map on small inputs counted by hand
+step cases bash -c "python3 tests/cases/hub_model_case.py --work $out/hub_model_case \
+  && python3 tests/cases/congestion_map_case.py --work $out/congestion_map_case" &
+
 # TILE THROUGH PLACEMENT
 step place-head_tile "${flow[@]}" place-head_tile
 step equivalence-head_tile "${flow[@]}" equivalence-head_tile
@@ -69,7 +74,7 @@ wait
 passed=0
 failed=0
 for name in function-kriens_attn function-head_tile place-head_tile equivalence-head_tile place-kriens_attn \
-  early-head_tile early-kriens_attn floorplan-head_tile floorplan-kriens_attn spares; do
+  early-head_tile early-kriens_attn floorplan-head_tile floorplan-kriens_attn spares cases; do
   if [ "$(cat "$out/status/$name" 2>/dev/null)" = PASS ]; then
     passed=$((passed + 1))
   else
