@@ -38,6 +38,11 @@ export ADDITIONAL_GDS  = $(LEVEL_BUILD)/../head_tile/final/head_tile.gds
 OUTLINE ?= wide
 include $(dir $(DESIGN_CONFIG))outline_$(OUTLINE).mk
 
+# The query store's pairs stand back to back along the north edge (row),
+# each over its own tile (tiles) or evenly along the tile row (spaced), as
+# the outline says.
+export STORE_PLACE ?= row
+
 export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/outline.tcl
 export ASPECT_RATIO        = 1.4
 export TILE_CHANNEL        = 10
@@ -47,7 +52,7 @@ export CORE_MARGIN         = 1.08
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 # Each pair's channel takes both macros' 530 signal pins out at its south
 # end, where global routing was tightest at 20 um (runs F5 and F6).
-export CROSSBAR_CHANNEL    = 24
+export CROSSBAR_CHANNEL    ?= 24
 export MACRO_HALO          = 2
 
 # Bands of the hub that hold each tile's return and capture registers, over

@@ -7,6 +7,7 @@
 # netlist spreads as the first route did, and detailed routing starts from
 # that route.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+write_guides $::env(RESULTS_DIR)/route_final.guide
 estimate_parasitics -global_routing
 
 source $::env(DESIGN_DIR)/../common/report_timing.tcl

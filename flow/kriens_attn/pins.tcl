@@ -34,7 +34,17 @@ set_io_pin_constraint -pin_names [ports_like $block {npu_in_* rst_n}] \
   -region left:[format "%.3f-%.3f" 2.0 $hub_bottom]
 set_io_pin_constraint -pin_names [ports_like $block {npu_out_*}] \
   -region left:[format "%.3f-%.3f" $hub_bottom [expr { $die_height - 2.0 }]]
+# With the pairs spread over the tile row, the north edge west of the store
+# is the only stretch with room below it for the APB registers.
+set apb_end $middle
+if { $::env(STORE_PLACE) ne "row" } {
+  foreach inst [$block getInsts] {
+    if { [string match BLOCK* [[$inst getMaster] getType]] && [[$inst getMaster] getName] ne "head_tile" } {
+      set apb_end [expr { min($apb_end, [ord::dbu_to_microns [[$inst getBBox] xMin]] - 2.0) }]
+    }
+  }
+}
 set_io_pin_constraint -pin_names [ports_like $block {apb_* pclk presetn}] \
-  -region top:[format "%.3f-%.3f" 2.0 $middle]
+  -region top:[format "%.3f-%.3f" 2.0 $apb_end]
 set_io_pin_constraint -pin_names [ports_like $block {scan_*}] \
   -region top:[format "%.3f-%.3f" $middle [expr { $die_width - 10.0 }]]
