@@ -78,6 +78,10 @@ set rank_bottom [expr { $core_top - $::env(MACRO_HALO) - $rank_height }]
 
 proc place_pair { west east x bottom } {
   set bank_width [lindex [size_of [ord::get_db_block] $west] 0]
+  # On whole database units, so that macros standing back to back abut
+  # exactly instead of 1 nm apart, which breaks the spacing of their
+  # obstructions.
+  set x [expr { round($x * 1000) / 1000.0 }]
   if { $::facing_out } {
     place_macro -macro_name $west -location [list $x $bottom] -orientation R0
     place_macro -macro_name $east -location [list [expr { $x + $bank_width }] $bottom] -orientation MY
