@@ -41,6 +41,13 @@ proc setting { name } {
   return $found
 }
 
+proc setting_or { name default } {
+  if { [catch { setting $name } value] } {
+    return $default
+  }
+  return $value
+}
+
 proc instances_of { master_name } {
   set found {}
   foreach inst [$::block getInsts] {
@@ -210,8 +217,24 @@ if { $level eq "head_tile" } {
   set rank [instances_of fakeram7_256x32]
   expect [expr { [llength $store] == 8 && [llength $rank] == 1 }] "eight query-store macros and one ranking macro"
   set orientations [lmap inst $store { $inst getOrient }]
-  expect [expr { $orientations eq {MY R0 MY R0 MY R0 MY R0} }] \
-    "query store in four mirrored pairs, pins facing the crossbar inside each pair"
+  if { [setting_or STORE_FACING in] eq "out" } {
+    expect [expr { $orientations eq {R0 MY R0 MY R0 MY R0 MY} }] \
+      "query store in four mirrored pairs back to back, pins facing the gaps beside each pair"
+  } else {
+    expect [expr { $orientations eq {MY R0 MY R0 MY R0 MY R0} }] \
+      "query store in four mirrored pairs, pins facing the crossbar inside each pair"
+  }
+  if { [setting_or STORE_PLACE row] eq "tiles" && [llength $store] == 8 } {
+    set centred 1
+    foreach tile $tiles { west east } $store {
+      set pair_middle [expr { ([lindex [box_of $west] 0] + [lindex [box_of $east] 2]) / 2.0 }]
+      set tile_middle [expr { ([lindex [box_of $tile] 0] + [lindex [box_of $tile] 2]) / 2.0 }]
+      if { ![near $pair_middle $tile_middle 1.0] } {
+        set centred 0
+      }
+    }
+    expect $centred "each pair of the query store over its own tile"
+  }
   set in_hub 1
   foreach inst [concat $store $rank] {
     if { [lindex [box_of $inst] 1] < $tile_top } {
