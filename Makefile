@@ -10,7 +10,7 @@ LEVELS       := head_tile kriens_attn
 
 # The top's outline, from flow/kriens_attn/outline_NAME.mk. Sign-off reads
 # the same name for the top's bump pads.
-OUTLINE      ?= wide
+OUTLINE      ?= aligned
 export OUTLINE
 
 .DEFAULT_GOAL := all
@@ -257,6 +257,14 @@ $(BUILD)/%/grt.done: $(BUILD)/%/grt.key $(BUILD)/%/cts.done
 	@mkdir -p $(BUILD)/$*/grt
 	grep -E '^(corner|Design area|\[INFO GRT-0096\])' $(call logs_of,$*)/5_1_grt.log | tee $(BUILD)/$*/grt/timing.txt
 	touch $@
+
+# CONGESTION MAP
+# The top's final global route, drawn from its guides (doc/images/congestion_*.png)
+.PHONY: congestion-map
+congestion-map: $(BUILD)/kriens_attn/grt.done scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $(BUILD)/kriens_attn/place/kriens_attn.def \
+	  --guide $(call results_of,kriens_attn)/route_final.guide $(addprefix --lef ,$(SRAM_LEFS) $(TILE_LEF)) \
+	  --out $(BUILD)/kriens_attn/grt/congestion.png
 
 route-%: $(BUILD)/%/route.done ;
 

@@ -34,7 +34,7 @@ lane_threads=4
 flow=(make NUM_CORES=$lane_threads SYNTH_THREADS=$lane_threads)
 
 # FUNCTION
-step function-kriens_attn signoff run signoff/kriens_attn.toml -D "outline=${OUTLINE:-wide}" --only lock,design,bench,coverage,mutants \
+step function-kriens_attn signoff run signoff/kriens_attn.toml -D "outline=${OUTLINE:-aligned}" --only lock,design,bench,coverage,mutants \
   -j $lane_threads --out "$out/function-kriens_attn" &
 
 step function-head_tile signoff run signoff/head_tile.toml --only lock,design,bench,coverage,mutants \
@@ -57,7 +57,7 @@ step floorplan-head_tile "${flow[@]}" check-head_tile
   step floorplan-kriens_attn "${flow[@]}" check-kriens_attn
   step spares bash -c "${flow[*]} spare-reach && python3 tests/cases/spare_reach_case.py --work $out/spare_case && python3 tests/cases/base_layers_case.py --work $out/base_case \
     && python3 tests/cases/eco_net_case.py --work $out/eco_net_case"
-  step early-kriens_attn signoff run signoff/kriens_attn.toml -D "outline=${OUTLINE:-wide}" --early build/kriens_attn/place/kriens_attn.def \
+  step early-kriens_attn signoff run signoff/kriens_attn.toml -D "outline=${OUTLINE:-aligned}" --early build/kriens_attn/place/kriens_attn.def \
     -j $lane_threads --out "$out/early-kriens_attn"
 } &
 

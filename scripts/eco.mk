@@ -85,6 +85,7 @@ eco-layout-%: $(BUILD)/%/final.done FORCE
 eco-signoff-%: FORCE
 	@echo "eco-$*: sign-off of the changed level"
 	signoff run signoff/$*_eco.toml -D eco=$(ECO_NAME) -D final=$(call eco_dir,$*)/final \
+	  $(if $(filter kriens_attn,$*),-D outline=$(OUTLINE)) \
 	  -D synth=$(call eco_dir,$*)/synth/reference.v -D design=$(call eco_dir,$*)/$*.json \
 	  --record -j $(NUM_CORES) --out $(call eco_dir,$*)/signoff > $(call eco_dir,$*)/signoff.log 2>&1; \
 	  grep -E '^(FAIL|ERROR|OPEN) ' $(call eco_dir,$*)/signoff.log; tail -1 $(call eco_dir,$*)/signoff.log

@@ -82,7 +82,7 @@ step build make "$make_command" final-head_tile abstract-head_tile final-kriens_
 
 # SIGN-OFF RUNS
 # The top's configuration takes the outline that make built
-outline=${OUTLINE:-wide}
+outline=${OUTLINE:-aligned}
 step signoff_head_tile signoff signoff run signoff/head_tile.toml --record -j 8 --out build/signoff/head_tile
 step signoff_kriens_attn signoff signoff run signoff/kriens_attn.toml -D "outline=$outline" --record -j 8 \
   --out build/signoff/kriens_attn

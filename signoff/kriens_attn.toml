@@ -3,7 +3,7 @@ design = "$design"
 
 # The outline that make built (OUTLINE), whose bump pads the drop analysis takes
 [vars]
-outline = "wide"
+outline = "aligned"
 # The released layout, or a metal-only change's (make eco-kriens_attn)
 design = "designs/kriens_attn.json"
 synth = "build/kriens_attn/synth/netlist.v"

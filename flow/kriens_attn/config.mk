@@ -31,11 +31,11 @@ export ADDITIONAL_GDS  = $(LEVEL_BUILD)/../head_tile/final/head_tile.gds
 
 # FLOORPLAN
 # The tiles block M1 to M7 under their row, so the hub carries all of the
-# top's wiring. Its depth is set by the east-west demand along the query
-# store and by the crossbar below it (the specification derives it), and
+# top's wiring. The outline, which make's OUTLINE names, sets the hub's
+# depth and where its parts stand (the specification derives them), and
 # the 1.4:1 shape then gives the die's width, which leaves a strip west of
-# the tile row. The depth is the outline's, which make's OUTLINE names.
-OUTLINE ?= wide
+# the tile row. Release 1.2's outline is wide.
+OUTLINE ?= aligned
 include $(dir $(DESIGN_CONFIG))outline_$(OUTLINE).mk
 
 # The query store's pairs stand back to back along the north edge (row),
