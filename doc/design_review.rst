@@ -398,3 +398,101 @@ several thousand M4 tracks and the north edge 118 APB and scan ports; every
 Q-read leg is under 410 ps by estimate against 882 ps; the clock insertion
 plan stays within 595 ps; and the ranking macro's own straps address the
 cause of the earlier drop.
+
+Aligned top outline
+-------------------
+
+The aligned outline (each pair of the store over its own tile, the
+159.8 um hub) was reviewed from the requirements, the specification and
+the floorplan note only, by a reviewer who had no part in it, after its
+first routed layout (R16). Where the documents lacked a figure, the
+reviewer stated an assumption.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 42
+     - Worst north-south cut at x = 230 um, across pair 1's macros: the
+       model's wires fill 94% of M2 and 95% of M4 after the router's
+       reserve, and M4's count takes every track over the depth, with no
+       loss to the M5 straps' vias.
+     - medium
+     - The router's own count there is 2,485 wires, 59% of the three
+       layers after the reserve. Its final global route ends 6 tracks over
+       the adjusted capacity on 6 edges, in the M5 strap columns and at
+       the pin edges, none over the free tracks, and detailed routing ends
+       with no violation.
+     - R16, record "Hub arrangement"
+   * - 43
+     - The documents gave the longest bank-to-tile leg as about 270 um,
+       where three tile pitches make it 320 um between the bands' middles
+       (up to 417 um bit to bit).
+     - low
+     - Both documents give 320 um between the bands and 254 to 266 um
+       between the registers' middles in R16. Each leg is a stage of its
+       own; the top's setup slack and the flat timing pass.
+     - S14 ``slack``, flat timing on R16
+   * - 44
+     - NPU port budgets with the new places: about 65 um from the pins to
+       the landing registers and 70 um from the egress output register to
+       the pins.
+     - none
+     - Holds by estimate with over 150 ps of margin, and the sign-off's
+       port timing passes.
+     - S14 ``slack``
+   * - 45
+     - Clock trunk to tile 0's pin, about 530 um: 571 ps against 595 ps
+       with the tile's budget of 240 ps, 24 ps of margin.
+     - medium
+     - The flat clock of R16 gives 519.7 ps latest and 87.0 ps skew
+       (release 1.2: 487.9 ps and 80.3 ps).
+     - Flat clock check on R16
+   * - 46
+     - The bump array falls from 77 and 70 pads to 60 and 54, 8 to 9%
+       fewer per area, and the note claimed the same density. Each pad
+       carries 28 to 30% more, and the only estimate given, 2.03% on VDD
+       by the pads alone, missed the 2.0% share.
+     - high
+     - The claim is corrected. Over the tile row the same 27 VDD and 24
+       VSS pads remain, and the measured top drop is 1.58% on VDD and
+       1.59% on VSS, 2.38% and 2.48% with the tile's.
+     - S14 ``ir``
+   * - 47
+     - Spare reach: several places east of pair 3, at pair 2's east face,
+       between the ranking macro and pair 0 and in the west strip rely on
+       the second pass.
+     - low
+     - The reach check passes: 29 clusters, 1.43% of the placed cells, the
+       farthest cell 40.2 um from a cluster.
+     - Spare reach on R16
+   * - 48
+     - The specification contradicted itself: the power grid, clock and
+       Q-read sections kept release 1.2's figures, the Egress section put
+       the return register at the west edge, and the note's figures table
+       was release 1.2's.
+     - medium
+     - Those sections now give the aligned die's figures, with release
+       1.2's beside them where they are compared.
+     - ``doc/spec.rst``, ``doc/floorplan.rst``
+   * - 49
+     - The tile port budgets were not derived again on the new floorplan;
+       ``qrd_`` runs about 320 um east to west from tile 3 to bank 0.
+     - medium
+     - The tile budget check on the routed top passes every group;
+       ``qrd_`` keeps the least margin, 64.3 ps (release 1.2: 61.0 ps).
+     - Tile budgets on R16
+   * - 50
+     - An integrator needs the pin order, the bump places and the macros'
+       halos, and which outline the hand-off's LEF holds.
+     - medium
+     - The hand-off carries the pin order and the LEF of the released
+       outline; the integration notes give the outline and the pads, and
+       the sign-off configuration lists every feed point. The halos are
+       2 um.
+     - ``doc/integration.rst``, ``doc/pin_order_kriens_attn.csv``

@@ -5,92 +5,115 @@ Kriens-ATTN is laid out on two levels. Four copies of the hardened tile
 ``head_tile`` stand in a row along the south edge of the top level
 ``kriens_attn``, tile 0 at the west. The hub above them holds the query
 store and its crossbar, the ranker, the layer controller and the APB
-registers, and the 1.4:1 shape leaves a strip west of the tile row. The
-floorplan follows the data flow. K and V rows go from ingress straight to
-the tiles, Q rows and output rows pass through the query store, and egress
-reads the store.
+registers, and the 1.4:1 shape leaves a strip west of the tile row. K and
+V rows go from ingress straight to the tiles, Q rows and output rows pass
+through the query store, and egress reads the store.
 
 .. figure:: images/kriens_attn_routed.png
    :width: 600
-   :alt: Routed top level, store along the north edge, tiles along the south
+   :alt: Routed top level, one pair of store macros over each tile
 
-   The routed top of release 1.2 (layout R15), north up. The west strip under the hub holds
-   no cells: the placer keeps the NPU links' logic in the hub, nearer the
-   store.
+   The routed top (layout R16), north up: each pair of query-store macros
+   stands over its own tile, the ranking macro west of them, and ingress's
+   landing registers fill the strip west of tile 0.
+
+The top is built in one of several outlines, which make's ``OUTLINE``
+names. ``aligned`` is the design's outline from release 1.3. ``wide`` is
+release 1.2's (529.956 x 378.540 um, the store's pairs back to back in
+the hub's middle) and stays buildable, as do ``spaced`` and ``beside``,
+the two other arrangements that were tried on the same die (record "Hub
+arrangement"), and ``compact``, the deeper hubs of runs K1 to K15.
 
 Outline
 -------
 
-The tiles block M1 to M7 under their row, so all of the top's signal
-wiring lies in the hub and the west strip. The worst north-south cut runs
-through the west half of the store. In the 1.15:1 layout of run R6 it
-carried 2,180 signal nets, of which the store passes 930 over its macros on
-M6. The rest need about 47 um of open depth between the store and the
-tiles, at 26.7 tracks per um of depth on M4 and M6 after the M6 straps and
-the router's 25% reserve, so the hub needs at least 133 um. The crossbar
-below the store needs room of its own: its register bands, its bank
-selects and the buffers that repair adds once the wires are routed. Runs F1
-to F27 tried depths of 160, 175, 190 and 200 um with several placements;
-the overflow left after the final global route fell from 44 tracks at
-160 um to 1 to 8 at 190 um, and the hub is built 190.1 um deep. Those
-trials ran while the repairs still buffered nets into and over the tiles
-and memories against crosstalk, about 25,000 buffers after the first
-global route. Without that cure (run R12, the release 1.1 layout) the
-final global route has no overflow, and detailed routing starts from it.
+The tiles block M1 to M7 under their row and the store's macros block M1
+to M4, so every east-west wire on M2 and M4 runs in the depth between the
+store and the tiles, and over the macros only M6 runs east to west. The
+hub is 159.8 um deep, the deepest whose die stays within 170,000 um2 at
+1.4:1 on the placement grid (0.054 um sites, 0.27 um rows, 1.08 um core
+margins): the die is 487.620 x 348.300 um (169,838 um2) and the strip west
+of tile 0 is 66.0 um wide.
 
-We then tried three smaller outlines without the cure (runs K1 to K15,
-record "Compact top outline"): hubs of 159.8 um (169,838 um2), 165.2 um
-(175,147 um2) and 170.1 um (179,991 um2). The best final global route of
-each ended 5, 3 and 4 tracks over the adjusted capacity, in the rows between the
-register bands under the store, so the hub stays 190.1 um deep.
-``make OUTLINE=compact`` builds the best of them (K14, 170.1 um), which is
-not routed further. The worst cut of R12 and the depths that it gives are
-in the specification.
+Release 1.2's routed top showed what fills that depth (record "Hub
+arrangement"). The four banks' read data to the four tiles' forward
+registers run 100 to 165 um east to west just under the bank bands, and
+ingress's rows and the write bus's mux run just above the tile bands. The
+worst north-south cut (x = 300 um) carried 2,671 wires against 7,325 free
+tracks. On the smaller die each pair of the store stands over its own
+tile, so that a bank's leg to its tile runs north to south, and the gaps
+between the pairs are open on every layer. The hub model
+(``scripts/hub_model.py``) predicts the cuts of this arrangement from the
+netlist's buses and the units' places in the placed layout:
 
-The die keeps a 1.4:1 shape on the placement grid (0.054 um sites,
-0.27 um rows, 1.08 um core margins), so the hub sets the height and the
-height sets the width. The width that the tile row leaves becomes the west
-strip. The first layouts kept the die as wide as the tile row, and their
-115 um hub overflowed global routing by 28,000 tracks (run R1).
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Model, wires on M2, M4, M6
+     - Use after the router's 25% reserve
+     - Router's own wires (R16)
+   * - x = 230 um, across pair 1's macros
+     - 1,183, 1,105, 1,068
+     - 94%, 95%, 61%
+     - 2,485 (59% of the three layers)
+   * - x = 280 um, the gap between pairs 1 and 2
+     - 1,165, 1,091, 772
+     - 44%, 44%, 44%
+     - 2,806 (41%)
+   * - y = 240 um, the worst east-west cut (M3, M5, M7)
+     - 1,785, 1,268, 946
+     - 18%, 18%, 18%
+     - not counted
+
+The model counts 1.35 times the router's wires at x = 230 um, as it
+counted 1.6 times on release 1.2 (the cuts rank alike, Spearman 0.93).
+Its ranking of row bands does not agree with the router's on either of
+the layouts that it was checked on, so the rows are judged on the
+router's own congestion map. The final global route of R16 ends 6 tracks
+over the router's adjusted capacity (75% of each edge's free tracks) on 6
+gcell edges, with no edge holding more wires than its free tracks, and
+detailed routing ends with no violation. Release 1.2's top
+ended 4 over (R15) and release 1.1's 2 over (R12); the record gives the
+runs and why the last few tracks move with any change.
 
 Tile row and channels
 ---------------------
 
 The tiles stand on the south edge of the core, pin edge up, with the row
-against a strip at the east end. Each tile starts on an M5 track so that
-its pins fall on the top's tracks. The channels, the east strip and a 2 um
-halo west of tile 0 stay free of cells up to 2 um above the tiles. The
-tile ports, about 2,600 nets, cross the row's north edge against 36.4
-vertical tracks per um on M5 and M7, far below capacity.
+against a 4.9 um strip at the east end. Each tile starts on an M5 track so
+that its pins fall on the top's tracks, and the channels between the tiles
+are 10.04 um, free of cells up to 2 um above the tiles, as are the east
+strip and a 2 um halo west of tile 0. The tile ports, about 2,600 nets,
+cross the row's north edge against 36.4 vertical tracks per um on M5 and
+M7, far below capacity.
 
 Query store and ranking macro
 -----------------------------
 
 The eight query-store macros, each 16.72 x 84.0 um, stand along the hub's
-north edge as four pairs, one pair a bank, bank 0 at the west. In each pair
-the west macro is mirrored (MY) and the east macro is not (R0), so both
-face the crossbar channel between them, and neighbouring pairs stand back
-to back. Each channel takes both macros' 530 signal pins out at its south
-end, where global routing was tightest at 20 um (runs F5 and F6), so the
-channels are 24 um wide. The ranking macro, 8.36 x 42.0 um, stands one
-channel east of the store, unmirrored, with its pins facing west.
+north edge as four pairs, pair h centred over tile h. In each pair the
+west macro (``u_high``) is unmirrored and the east macro (``u_low``)
+mirrored (MY), so that they stand back to back and their pins face the
+gaps on either side of the pair, 73.2 um wide between pairs. Facing each
+other across a channel, the two macros' 530 pins came out of the
+channel's mouth, which stayed at 100% of the router's capacity (run A7).
+A pair's x is on whole database units, so the two macros abut exactly.
 
-The store's middle lies halfway between the middle of the tile row and
-the middle of the die. Its longest leg to a tile, from bank 0 to tile 3,
-and its longest leg to the NPU links, from bank 3 to the west edge, are
-then about 270 um and 350 um east to west, each a register-to-register
-stage of its own. Over the macros only M6 runs east to west, so the hub's
-east-west traffic takes the open depth between the store and the tiles.
+The ranking macro, 8.36 x 42.0 um, stands against the north edge 28 um
+west of pair 0, unmirrored, its pins facing west towards the ranker, the
+layer controller and egress, which share its masks. The longest bank-to-tile
+legs, bank 3 to tile 0's forward register and bank 0 to tile 3's, run 320
+um east to west between the bands' middles and 254 to 266 um between the
+registers' middles in R16, each a register-to-register stage of its own.
+Every macro keeps a 2 um halo free of cells.
 
 Register bands
 --------------
 
-Left to the placer, tile 3's return registers stood 100 to 180 um west of
-tile 3 (run F2). With one region over the tiles and one along the store,
-the bank selects and read registers of all four banks gathered below banks
-0 and 1, pulled west by the K/V rows (run F3). The crossbar's registers
-are now held in a band for each tile and each pair, so that the crossbar
-spreads along the store in the tiles' order.
+Each tile's input, capture and forward registers and each bank's
+registers are held in bands, so that the crossbar follows the tiles'
+order.
 
 .. list-table::
    :header-rows: 1
@@ -100,21 +123,34 @@ spreads along the store in the tiles' order.
      - Registers
      - Place
    * - Tile side, one a tile
-     - Return and capture registers of tile h (``g_hub[h].in_row``,
-       ``g_hub[h].capture_row``)
-     - Over tile h, from 2 um above its edge, 20 um deep
-   * - Bank side, one a pair
+     - Input and capture registers of tile h (``g_hub[h].in_row``,
+       ``g_hub[h].capture_row``), and the write bus register's slice h
+       (``u_store.bus_data[64h +: 64]``)
+     - Over tile h, from 2 um above its edge, 20 um deep, as wide as the
+       tile
+   * - Bank side, one a bank
      - Registers of bank h (``u_store.g_bank[h]``) and tile h's forward
        register (``g_hub[h].forward_row``)
-     - Under pair h, below the store's halo, 20 um deep
+     - Under pair h, 20 um deep, ending 10 um below the store, as wide as
+       tile h
+   * - Ingress landing
+     - ``u_ingress.land_data``, ``ready_*``, ``landed``
+     - The strip west of tile 0
+   * - Egress
+     - ``u_egress``
+     - The hub west of the ranking macro
 
-The bank selects, which have no names to place by, settle between the
-bands. They and the buffers that repair adds still packed to 64% below
-banks 1 and 2 (run F4), so the top is placed at a density of 0.35 with two
-free sites beside each cell. After the repairs that follow global routing
-the whole design is routed again (``global_route_final.tcl``), since the
-incremental routes of the repaired nets left hundreds of tracks over
-capacity that a full route spreads.
+The write bus register's slices stand by the capture registers that feed
+it, which took its mux out of the rows between the bands (run A5). The
+bank bands end 10 um below the store, so that the wires out of the pin
+edges spread before they reach the bands (runs A5, A6 and A19). The beat
+register, the egress return register, the ranker and the layer controller
+are left to the placer, which is set to a density of 0.45 with two free
+sites beside each cell. At 0.35 the crossbar's logic filled the gaps
+beside the pairs and joined across them over the macros' south ends, and
+at 0.25 it spread further (runs A4, A8 and A15). After the repairs that
+follow global routing the whole design is routed again
+(``global_route_final.tcl``).
 
 Pins
 ----
@@ -127,29 +163,30 @@ west edge are on M4 and pins on the north edge on M5.
    :widths: 30 55 15
 
    * - Ports
-     - Place
+     - Place (R16)
      - Pins
    * - ``npu_in_*``, ``rst_n``
-     - West edge, along the west strip
+     - West edge, along the west strip (y 165.6 to 190.4 um)
      - 259
    * - ``npu_out_*``
-     - West edge, along the hub
+     - West edge, along the hub (y 221.6 to 264.7 um)
      - 268
    * - ``apb_*``, ``pclk``, ``presetn``
-     - North edge, west of the middle
+     - North edge, west of the ranking macro (x 2.0 to 59.1 um)
      - 83
    * - ``scan_*``
-     - North edge, east of the middle
+     - North edge, east of the middle (x 243.9 to 477.6 um)
      - 35
    * - ``clk``
      - North edge, 2 um from the north-east corner
      - 1
 
-Ingress ports stand along the west strip, beside the tile row that takes
-the K and V rows, and egress reads the store, so its ports stand along the
-hub. The placer keeps ingress's registers near the strip's north end, at
-the hub's edge. The core reset sits with ingress because its raw path gates
-``npu_in_ready`` and ``npu_out_valid`` within one period.
+Ingress's ports stand along the west strip, beside its landing
+registers, and egress's along the hub beside egress. The core reset sits
+with ingress because its raw path gates ``npu_in_ready`` and
+``npu_out_valid`` within one period. With the pairs spread over the tile
+row, the north edge west of the store is the only stretch with room below
+it for the APB registers.
 
 Power grid
 ----------
@@ -197,7 +234,11 @@ holds whole 25 um steps, the first column VDD. The M9 mesh is laid so that
 a VDD strap lies under every VDD column. Each pad feeds every strap of its
 rail that lies wholly under it, at five points 3 um apart along the pad.
 ``scripts/feed_points.py`` writes these points from the final DEF into the
-top's sign-off configuration. The final outline gives 7 rows and 21 columns, 77 VDD and 70 VSS pads.
+top's sign-off configuration. The aligned outline gives 6 rows and 19
+columns, 60 VDD and 54 VSS pads (release 1.2's wide die: 7 rows and 21
+columns, 77 and 70), 8 to 9% fewer pads per area. The same 27 VDD and 24
+VSS pads stand over the tile row, and the top's drop on R16 is 1.58% on
+VDD and 1.59% on VSS.
 
 Clock trunk and balance
 -----------------------
@@ -282,9 +323,10 @@ Spare cells
 Spare clusters stand on a grid centred on each core, 21 x 27 um in the
 tile and 50 x 50 um at the top, wherever the grid point lies on a free row
 with logic within reach. A second pass adds clusters where logic lies
-within reach but no cluster within four fifths of it. At the top those
-stand in the store's channels and by the north-east ports, and five
-clusters reach the 56 cells of the west strip. No cluster stands on a macro or its halo. In the
+within reach but no cluster within four fifths of it. On the aligned top
+29 clusters hold 1.43% of the placed cells, and the farthest cell stands
+40.2 um from its nearest cluster (R16). No cluster stands on a macro or its
+halo. In the
 tile the 21 clusters fill the middle column and the corners beside the
 score macros. The release pictures mark each cluster in yellow.
 
@@ -298,23 +340,20 @@ Figures
    * - Figure
      - Value
    * - Top die and shape
-     - 529.956 x 378.540 um, 1.4000:1
-   * - West strip
-     - 108.3 um
+     - 487.620 x 348.300 um (169,838 um2), 1.4000:1
+   * - Hub, west strip
+     - 159.8 um deep, 66.0 um
    * - Channels between the tiles, east strip
      - 10.04 um each, 4.89 um
-   * - Crossbar channels
-     - 24 um
-   * - Top cells, placed, without taps and fillers
-     - 41,496 once routed and repaired, 845 spares among them (release layout R15)
-   * - Global route overflow, detailed route violations
-     - none at the final global route, 0 violations (R15)
+   * - Gaps between the store's pairs
+     - 73.2 um
+   * - Top cells, placed, with taps and spares
+     - 45,210 at placement (R16)
+   * - Global route, detailed route
+     - 6 tracks over the adjusted capacity on 6 edges, none over the free
+       tracks; 0 violations (R16)
    * - Clock trunk
-     - 4 stages over 342.7 um, branch strip at y 240.0 um
-   * - Clock balance
-     - 119 delay buffers after the tree and 25 on the first global route;
-       after detailed routing, branches from 9.1 ps late to 13.6 ps early
-       against the tile sinks' mean, and within 2.1 ps late and 3.0 ps
-       early after 35 swaps (R15); flat skew 80.3 ps once signed off
+     - 4 stages over 327.5 um, branch strip at y 224.9 um (R16); flat
+       insertion 519.7 ps, skew 87.0 ps
    * - Tile cells, placed
      - 23,246 once routed, with taps and 357 spares (T13)

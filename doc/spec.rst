@@ -176,8 +176,9 @@ Egress
 
 The hub counts the output rows that each tile has had taken. Once all four
 tiles have passed a token, egress reads its four rows, one from each bank,
-one read at a time, and drives the link from a return register and an
-output register at the west edge. It gives about one beat every six cycles,
+one read at a time, and drives the link from a return register, which
+stands between the banks and egress, and an output register at the west
+edge. It gives about one beat every six cycles,
 again far more than the tiles produce. In a
 ranking layer egress sends the template tokens at once and waits for the
 next mask before its first search token. Since the tiles reach the first
@@ -460,17 +461,22 @@ tile 3. Measured between the middles of the pairs, the tiles and the bands:
    :header-rows: 1
 
    * - Leg
-     - Wide outline, east-west + north-south
-     - Compact outline at 159.8 um
+     - Aligned outline (R16), east-west + north-south
+     - Wide outline (release 1.2)
    * - Edge 0 to 1, tile 3's pins to pair 0's band
+     - 320 + 53 um
      - 272 + 91 um
-     - 261 + 61 um
    * - Edge 3 to 4, pair 0's band to pair 3's band
-     - 172 + 0 um
+     - 320 + 0 um
      - 172 + 0 um
    * - Edge 4 to 5, pair 3's band to tile 3's band
+     - 0 + 41 um
      - 100 + 79 um
-     - 89 + 49 um
+
+In R16 the registers' middles stand closer than the bands' middles: bank
+0's read-data register at x 143 um and tile 3's forward register at x
+397 um, 254 um apart. Each leg is a stage of its own, and the locked
+bench's latency run gives the six cycles on every layout.
 
 Clock
 ~~~~~
@@ -481,9 +487,11 @@ Skew is the latest late arrival at any of these pins less the earliest
 early arrival at any of them. A clock gate is part of the tree and not a
 sink, and its enable is judged by the gate's own setup and hold checks in
 the flat timing.
-The latest tile clock pin, tile 0's, is about 560 um of trunk and branch
-from the NE corner: 140 um down the east end, 205 um west to the central
-tap, and 210 um to the pin.
+On the aligned die the latest tile clock pin, tile 0's, is about 530 um of
+trunk and branch from the NE corner: 123 um down the east end to the strip
+at y 224.9 um, 207 um west to the central tap, and 196 um to the pin (560
+um on release 1.2's die). The plan below is release 1.2's; the flat clock
+of R16 gives a latest arrival of 519.7 ps and a skew of 87.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +581,7 @@ as they were. Each budget below is the top-side delay of its group, measured fla
 slow corner in func mode on the routed top (``tile-budgets`` on the final
 layouts of S4 and T5), rounded up with at least 27 ps of margin where that
 figure exceeded the first budget. The last two columns give the same
-measurement on the layouts of release 1.1 (tile T6, top R12):
+measurement on the layouts of release 1.3 (tile T13, top R16):
 
 .. list-table::
    :header-rows: 1
@@ -582,74 +590,74 @@ measurement on the layouts of release 1.1 (tile T6, top R12):
      - Direction
      - Top side, S4 (ps)
      - Budget (ps)
-     - Top side, release (ps)
-     - Margin, release (ps)
+     - Top side, R16 (ps)
+     - Margin, R16 (ps)
    * - ``in_``
      - input
      - 527.0
      - 600
-     - 354.0
-     - 246.0
+     - 370.0
+     - 230.0
    * - ``out_ready``
      - input
      - 310.4
      - 455
-     - 246.2
-     - 208.8
+     - 295.5
+     - 159.5
    * - ``ctl_``
      - input
      - 443.7
      - 500
-     - 314.3
-     - 185.7
+     - 288.0
+     - 212.0
    * - ``live_``
      - input
      - 451.9
      - 500
-     - 359.8
-     - 140.2
+     - 256.7
+     - 243.3
    * - ``rst_n``, ``scan_en``
      - input
      - 390.3
      - 455
-     - 385.9
-     - 69.1
+     - 339.0
+     - 116.0
    * - ``scan_in``
      - input
      - 548.7
      - 600
-     - 310.5
-     - 289.5
+     - 418.2
+     - 181.8
    * - ``qrd_``
      - output
      - 640.2
      - 670
-     - 608.1
-     - 61.9
+     - 605.7
+     - 64.3
    * - ``out_``
      - output
      - 601.9
      - 650
-     - 474.7
-     - 175.3
+     - 529.7
+     - 120.3
    * - ``ctl_``
      - output
      - 616.4
      - 670
-     - 394.0
-     - 276.0
+     - 480.3
+     - 189.7
    * - ``prob_``
      - output
      - 653.0
      - 680
-     - 408.0
-     - 272.0
+     - 504.3
+     - 175.7
    * - ``scan_out``
      - output
      - 604.0
      - 650
-     - 464.9
-     - 185.1
+     - 455.1
+     - 194.9
 
 The budgets were first set from the top at global route. On the routed top
 R7 four output groups took more than those first budgets (``ctl_`` 616.4 ps
@@ -666,7 +674,9 @@ budget, ``out_`` 726.7 ps and ``prob_`` 711.7 ps. The router's repairs had
 strung up to 17 small buffers into each of those wires, a few microns
 apart, as a cure against crosstalk that no limit of ours asks for. Without
 that cure (R12, the release 1.1 layout) every group meets its budget, and
-``qrd_`` keeps the least margin.
+``qrd_`` keeps the least margin. On the aligned top (R16) the ``qrd_`` leg
+runs about 320 um east to west from tile 3's pins to bank 0's band, against
+272 um on the wide one, and keeps 64.3 ps, the least margin again.
 
 I/O environment
 ~~~~~~~~~~~~~~~
@@ -681,176 +691,77 @@ Floorplan
 Top
 ~~~
 
-The top is a 1.4:1 rectangle of 529.956 x 378.540 um, on the placement
-grid (0.054 um sites, 0.27 um rows, 1.08 um core margins). The four tiles
-stand in a row along the south edge, tile 0 at the west, with 10 um plain
-channels between them and a 5 um strip at the east end. The hub runs along
-the whole north side, 190.1 um deep, and every tile's pin edge faces it.
-The shape leaves a strip of 108.3 um west of the tile row, under the hub.
+The top is a 1.4:1 rectangle of 487.620 x 348.300 um (169,838 um2), on the
+placement grid (0.054 um sites, 0.27 um rows, 1.08 um core margins). The
+four tiles stand in a row along the south edge, tile 0 at the west, with
+10 um plain channels between them and a 5 um strip at the east end. The
+hub runs along the whole north side, 159.8 um deep, the deepest whose die
+stays within this release's area target of 170,000 um2, and every
+tile's pin edge faces it. The shape
+leaves a strip of 66.0 um west of the tile row, under the hub.
 
 * NPU ingress ports (``npu_in_*``) and ``rst_n`` on the west edge along the
-  west strip, and NPU egress ports (``npu_out_*``) on the west edge along
-  the hub, nearer the query store that egress reads.
-* APB ports on the north edge, west of the middle, and scan ports east of
-  it.
+  west strip, beside ingress's landing registers, and NPU egress ports
+  (``npu_out_*``) on the west edge along the hub, beside egress.
+* APB ports on the north edge west of the store, scan ports east of the
+  middle, and the ``clk`` port at the NE corner.
 * The eight query-store macros along the hub's north edge as four mirrored
-  pairs, pins facing a 24 um crossbar channel inside each pair, and the
-  ranking macro east of them facing west. The store's middle lies halfway
-  between the tile row's middle and the die's, so that neither the tiles'
-  longest leg (bank 0 to tile 3, about 270 um east to west) nor the NPU
-  links' (bank 3 to the west edge, about 350 um) runs the die's width.
-* Register bands in the hub: each tile's return and capture registers in a
-  20 um band over the tile, and each bank's registers with tile h's forward
-  register in a 20 um band under pair h. The crossbar's bank selects, which
-  have no names to place by, settle between them.
-* The ``clk`` port at the NE corner. A trunk runs down the hub's east end
-  and west along the channel between the tiles and the store to a central
-  tap halfway between the clock pins of tiles 1 and 2. Balanced branches go
-  from there to the four tile clock pins, to a tap in each quarter of the
-  hub and to the hub's clock gates.
+  pairs, pair h centred over tile h, its two macros back to back with their
+  pins facing the gaps beside the pair. The ranking macro stands 28 um west
+  of pair 0, facing west. The longest bank-to-tile leg (bank 3 to tile 0's
+  forward register, or bank 0 to tile 3's) is 320 um east to west between
+  the bands' middles, 254 to 266 um between the registers' middles.
+  Towards the NPU links, bank 3 to the egress return register runs about
+  200 um, that register to egress about 155 um, and ingress's beat
+  register to tile 3's forward register up to about 290 um, each a
+  register-to-register stage of its own (layout R16).
+* Register bands: each tile's input and capture registers and a 64-bit
+  slice of the write bus register in a 20 um band over the tile, and each
+  bank's registers with tile h's forward register in a 20 um band as wide
+  as tile h, ending 10 um below pair h.
+* A clock trunk down the hub's east end and west along the strip between
+  the tiles' halo and the store to a central tap halfway between the clock
+  pins of tiles 1 and 2, with balanced branches to the four tile clock
+  pins, to a tap in each quarter of the hub and to the hub's clock gates.
 
-The tiles block M1 to M7 under their row, so all of the top's wiring lies
-in the hub and the west strip. Its east-west demand along the store sets a
-lower bound on the hub's depth:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - Signal nets across the worst north-south cut, through the store's
-       west half (1.15:1 top of run R6, counted by ``hub_demand.tcl``)
-     - 2,180
-   * - Tracks per um of depth on M4 and M6, less M6 straps and the
-       router's 25% reserve
-     - 26.7
-   * - Tracks over the store (M6 only, 84 um)
-     - 930
-   * - Open depth needed between the store and the tiles at 100% use
-     - 47 um
-   * - Store with halo and that depth
-     - 86 + 47 = 133 um
-
-The crossbar then needs room of its own below the store. Its registers
-take the two 20 um bands, and its bank selects and the buffers that
-repair adds once the wires are routed take the depth between them. At
-1.4:1, with the regions above and a full global route after the repairs,
-the overflow left fell with depth: 44 tracks at 160 um, 11 at 175 um and
-1 to 8 at 190 um (runs F7, F8, F14 to F24), always below the store's west
-half or at a channel's mouth. The hub is therefore 190 um deep, which sets
-the die at 378.54 x 529.96 um. Those trials ran while the repairs still
-cured nets against crosstalk and added about 25,000 buffers after the
-first global route. Without that cure the 190 um hub routes with no
-overflow (R12), so the depth now has margin. Every tile port crosses the
-tile row's pin edge upward (about 2,600 nets), against 36.4 vertical tracks
-per um of width on M5 and M7, so the north-south demand is far below its
-capacity. The top's logic fills about a tenth of the hub and strip, so it
-is placed at a density of 0.35 with two free sites beside each cell.
-
-Compact top
-~~~~~~~~~~~
-
-The outline above is the default build (``OUTLINE=wide``). A second
-outline, ``OUTLINE=compact``, takes the hub's depth from the demand of the
-routed top of run R12 instead of from the trials that set 190 um. The
-figures below are counted by ``scripts/hub_usage.py`` from R12's final DEF
-(wires of signal nets crossing each cut, against the tracks that no macro
-obstruction or strap covers there).
+The tiles block M1 to M7 under their row and the store's macros M1 to M4,
+so the top's east-west wires on M2 and M4 run in the depth between the
+store and the tiles, about 72.7 um here, and over the macros only M6 runs
+east to west. The crossbar's bisection sets the demand: every bank's read
+data goes to all four forward registers, so about 1,024 read-data wires,
+the write bus's 256 wires to the macros, ingress's 256 rows and the
+capture rows' traffic to the write bus cross the hub's middle cuts. The
+hub model (``scripts/hub_model.py``) gives, on the routed layout's
+placement:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Worst north-south cut through the hub (x = 280 um, across bank 1's
-       east macro), wires on M2, M4 and M6
-     - 491 + 867 + 1,058 = 2,416
-   * - Free tracks across that cut, 190 um of hub
-     - 2,749 + 2,209 + 2,969 = 7,927 (30.5% used)
-   * - Worst east-west cut (y = 270 um), wires on M3, M5 and M7
-     - 5,714 of 34,043 tracks (16.8%)
-   * - Densest 20 um squares, M4 and M6 at x 260 to 300 um, y 240 to 280 um
-     - 61 to 63% of the tracks
-   * - Free tracks per um of depth beside the store: M2, M4 and M6
-     - 26.1, 20.9 and 15.7
-   * - Free tracks per um of depth over the store (M6 only, 84 um)
-     - 15.7
+   * - Worst north-south cut, across pair 1's macros (x = 230 um), wires on
+       M2, M4 and M6, model
+     - 1,183 + 1,105 + 1,068 = 3,356 (the router routes 2,485)
+   * - Tracks after the router's 25% reserve across that cut
+     - 1,262 + 1,168 + 1,752 = 4,182
+   * - Worst east-west cut (y = 240 um), M3, M5 and M7, model
+     - 3,999 wires, 18% of the tracks after the reserve
+   * - Final global route, tracks over the router's adjusted capacity
+       (75% of the free tracks), and edges with more wires than free tracks
+     - 6 on 6 gcell edges, and none (release 1.2: 4, and none)
 
-The router keeps a quarter of every layer, so the worst cut offers
-0.75 x (62.7 x (D - 84) + 15.7 x 84) = 47.0 x (D - 84) + 990 tracks at a
-hub depth of D um. The 2,416 wires fill that at D = 114 um, and keep it to
-70% at D = 136 um. The densest squares lie between the store's pairs 1
-and 2 and the tile band, where a shallower hub packs the same east-west
-wires into less depth, so the depth needs more than that margin. The count
-also leaves out the vias of the hub's M5 straps down to the rails, which
-left the global router 21 horizontal tracks in the gcells of a strap's
-column where it overflowed, against about 27 that the figures above give
-for a 0.57 um gcell.
+Release 1.2's top had the same die rule with a 190.1 um hub (529.956 x
+378.540 um). Its store stood back to back in the hub's middle, and runs
+K1 to K15 found no shallower hub for that arrangement; the record "Hub
+arrangement" gives the three arrangements tried on the 159.8 um hub. The
+bump grid gives this die 6 rows and 19 columns, 60 VDD and 54 VSS pads, 8
+to 9% fewer per area than on release 1.2's die, so each pad carries 28 to
+30% more of the block's current. The same 27 VDD and 24 VSS pads stand
+over the tile row, which draws most of it, and the top's drop is 1.58% and
+1.59% on R16 (release 1.2: 1.57% and 1.48%).
 
-Three outlines were tried, each judged at the final global route (runs K1
-to K15, in the record "Compact top outline"): 159.8 um, the deepest hub
-whose die stays within 170,000 um2, then 165.2 um, which gives seven bump
-rows, and 170.1 um for more depth between the store and the tiles.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Wide
-     - 159.8 um
-     - 165.2 um
-     - 170.1 um
-   * - Die (um)
-     - 529.956 x 378.540
-     - 487.620 x 348.300
-     - 495.180 x 353.700
-     - 501.984 x 358.560
-   * - Die area (um2)
-     - 200,610
-     - 169,838
-     - 175,147
-     - 179,991
-   * - West strip beside tile 0
-     - 108.3 um
-     - 66.0 um
-     - 73.5 um
-     - 80.3 um
-   * - Depth between the store's halo and the tile row's halo
-     - 99.0 um
-     - 68.8 um
-     - 74.1 um
-     - 79.0 um
-   * - Bump rows and columns, VDD and VSS pads
-     - 7 x 21, 77 and 70
-     - 6 x 19, 60 and 54
-     - 7 x 19, 70 and 63
-     - 7 x 20, 70 and 70
-   * - Least overflow at the final global route (tracks)
-     - 0 (R12)
-     - 5 (K2)
-     - 3 (K13)
-     - 4 (K14)
-
-On the 159.8 um outline the trunk and branch from ``clk`` to tile 0's
-clock pin is about 533 um (563 um on the wide die by the same measure),
-and the ``qrd_`` leg from tile 3 to pair 0 runs 261 um east to west (272
-um). Six bump rows would bring the same current through 22% fewer VDD pads
-and 23% fewer VSS pads, which by the pads alone scales release 1.1's drop
-to about 2.03% and 1.92% against the 2.0% share.
-
-None of the three outlines reached zero overflow at the final global route.
-The last overflowing edges lay in the rows between the register bands, in
-columns of the hub's M5 straps (21 horizontal tracks in those gcells),
-and on the middle pairs'
-pin edges once the write bus register stood under them. So the wide outline
-stays the design's outline. ``OUTLINE=compact`` builds the best compact
-run, K14: the 170.1 um hub, the write bus register's even bits in the
-band under pair 1 and its odd bits in the band under pair 2, and a
-placement density of 0.25. Everything else follows the outline as on the
-wide die: the tiles keep their row against the east end, the store's
-middle lies halfway between the tile row's middle and the die's, and the
-register bands, keep-outs, pins, trunk and grid are placed from the die by
-the same scripts.
+The top's logic fills about a tenth of the hub and strip, and it is placed
+at a density of 0.45 with two free sites beside each cell.
 
 Tile
 ~~~~
@@ -878,8 +789,10 @@ straps, VDD and VSS in turn every 3 um. The supply comes from the SoC's
 bump array, modelled as 16 um pads on M9 at a 50 um pitch for each rail,
 the rails offset by 25 um, each pad feeding the rail's straps under it.
 The bump grid is modelled centred on the die, with the die's height and
-width over the pitch rounded down: 7 rows and 21 columns, which gives 77
-VDD and 70 VSS pads. The top's 2.0% holds at every node of
+width over the pitch rounded down: 6 rows and 19 columns on the aligned
+die, which gives 60 VDD and 54 VSS pads (7 rows and 21 columns, 77 and 70,
+on release 1.2's). The top's drop was 1.58% on VDD and 1.59% on VSS on
+R16. The top's 2.0% holds at every node of
 the top, its own cells and macros included. The ranking macro is 8.36 um wide and its supply
 pins are M4 rails, so it gets M5, M6 and M7 straps of its own up to M8.
 
