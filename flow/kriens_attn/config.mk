@@ -80,7 +80,7 @@ export MAX_ROUTING_LAYER     = M7
 # chains. At the first global placement the ports are not placed yet, and
 # their logic sits in the middle of the hub. Where pclk flops lie within
 # reach, a cluster also holds a flop on pclk.
-export SPARE_GRID            = 50 50
+export SPARE_GRID            ?= 50 50
 export SPARE_REACH           = 50
 export SPARE_CLOCKS          = clk pclk
 

@@ -26,3 +26,9 @@ export WEST_LINKS       = 1
 # joined across them over the macros' south ends; at 0.25 it spread further
 # (runs A4, A8 and A15).
 export PLACE_DENSITY    = 0.45
+
+# With the store spread over the tile row, the 50 um grid left two
+# clusters within reach of the APB registers, between the ranking macro and
+# pair 0, and the top's trial change found no spares for its patch there
+# (layout R16). At 40 um the trial maps onto 35 spares (layout R17).
+export SPARE_GRID       = 40 40
