@@ -450,9 +450,9 @@ reviewer stated an assumption.
      - Clock trunk to tile 0's pin, about 530 um: 571 ps against 595 ps
        with the tile's budget of 240 ps, 24 ps of margin.
      - medium
-     - The flat clock of R16 gives 519.7 ps latest and 87.0 ps skew
+     - The flat clock of R17 gives 501.0 ps latest and 86.5 ps skew
        (release 1.2: 487.9 ps and 80.3 ps).
-     - Flat clock check on R16
+     - Flat clock check on R17
    * - 46
      - The bump array falls from 77 and 70 pads to 60 and 54, 8 to 9%
        fewer per area, and the note claimed the same density. Each pad
@@ -462,15 +462,17 @@ reviewer stated an assumption.
      - The claim is corrected. Over the tile row the same 27 VDD and 24
        VSS pads remain, and the measured top drop is 1.58% on VDD and
        1.59% on VSS, 2.38% and 2.48% with the tile's.
-     - S14 ``ir``
+     - S14 and S15 ``ir``
    * - 47
      - Spare reach: several places east of pair 3, at pair 2's east face,
        between the ranking macro and pair 0 and in the west strip rely on
        the second pass.
      - low
-     - The reach check passes: 29 clusters, 1.43% of the placed cells, the
-       farthest cell 40.2 um from a cluster.
-     - Spare reach on R16
+     - The reach check passed on R16, but the top's trial change found too
+       few spares near the APB registers there. The aligned top's grid is
+       now 40 um: 47 clusters, 2.30% of the placed cells, the farthest cell
+       40.0 um from a cluster, and the trial maps onto 35 spares.
+     - Spare reach and the top's trial change on R17
    * - 48
      - The specification contradicted itself: the power grid, clock and
        Q-read sections kept release 1.2's figures, the Egress section put
@@ -485,8 +487,9 @@ reviewer stated an assumption.
        ``qrd_`` runs about 320 um east to west from tile 3 to bank 0.
      - medium
      - The tile budget check on the routed top passes every group;
-       ``qrd_`` keeps the least margin, 64.3 ps (release 1.2: 61.0 ps).
-     - Tile budgets on R16
+       the least margin is ``rst_``'s, 56.7 ps, and ``qrd_`` keeps 80.9
+       ps (release 1.2: least 61.0 ps, ``qrd_``).
+     - Tile budgets on R17
    * - 50
      - An integrator needs the pin order, the bump places and the macros'
        halos, and which outline the hand-off's LEF holds.

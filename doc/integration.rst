@@ -1,7 +1,8 @@
 Integration notes
 =================
 
-``kriens_attn`` is a hard block in ASAP7 of 529.956 x 378.540 um, clocked on ``clk`` at 1.1 GHz (909 ps) with an
+``kriens_attn`` is a hard block in ASAP7 of 487.620 x 348.300 um (release
+1.3; release 1.2's was 529.956 x 378.540 um), clocked on ``clk`` at 1.1 GHz (909 ps) with an
 APB side on ``pclk`` at 10 ns. It holds four copies of the hard tile
 ``head_tile`` and 33 SRAM macros, 24 of 256 words by 128 bits and 9 of
 256 words by 32 bits. It takes one supply, VDD and VSS, from bump pads on
@@ -44,8 +45,8 @@ layout and its sign-off run.
    * - ``tile_budgets.csv``
      - Tile only. Port budgets with the top-side delay and the margin
    * - ``view_check.txt``
-     - Top only. The timing views against the routed top, port group by
-       port group at both corners, within 10 ps
+     - The timing views against the routed level with sign-off's
+       parasitics, port group by port group at both corners, within 10 ps
    * - ``manifest.tsv``
      - Size, SHA-256 and commit of every file above
 
@@ -53,9 +54,8 @@ The top's Liberty views are timed with sign-off's parasitics of their
 corner. Their arcs hold the block's own clock tree and no source latency,
 so the SoC adds only its own arrival at the clock pins. The tile's views
 are the ones that the top was built and timed with, written from the
-routed tile with the flow's own extraction and the router's default
-reading of inputs that one signal drives, which is up to 2.6 ps more
-pessimistic than sign-off's. The corners are slow (SS,
+routed tile with the flow's own extraction, the inputs of a gate that one
+signal drives timed one by one, as sign-off times them. The corners are slow (SS,
 0.63 V, 100 C) and fast (FF).
 
 The view check (``view_check.txt``, ``scripts/compare_views.py``) compares
@@ -65,9 +65,9 @@ parasitics, for every port group at both corners, with a tolerance of
 one signal drives one by one, as sign-off does (``tools/view_settings.tcl``);
 with the router's default, the slow view's APB address setup stood 10.5 ps
 above the routed top's and the check failed (``runs/release_1_2.rst``). In
-release 1.2's release run the largest difference was 1.0 ps (slow,
+release 1.3's release run the largest difference was 1.1 ps (slow,
 ``npu_out_`` late arrival). The check was seen failing on a view with one
-arc moved by 40 ps, and on that 10.5 ps offset. Each figure below is the
+arc moved by 40 ps, and on a 10.5 ps offset. Each figure below is the
 group's worst figure in the view and in the routed top, in ps (for
 outputs, the latest and earliest arrival from the clock edge):
 
@@ -80,57 +80,45 @@ outputs, the latest and earliest arrival from the clock edge):
      - Fast, view / routed
    * - ``apb_`` (``pclk``)
      - setup
-     - 1167.1 / 1167.0
-     - 583.6 / 583.4
+     - 834.9 / 835.2
+     - 400.9 / 400.7
    * - ``apb_`` (``pclk``)
      - hold
-     - 27.3 / 27.3
-     - 31.7 / 31.7
+     - 46.0 / 46.1
+     - 45.4 / 45.4
    * - ``npu_in_``
      - setup
-     - -162.7 / -162.8
-     - -149.2 / -149.2
+     - -177.4 / -177.4
+     - -165.3 / -165.4
    * - ``npu_in_``
      - hold
-     - 345.9 / 346.0
-     - 241.6 / 241.5
-   * - ``npu_out_ready``
-     - setup
-     - -177.0 / -176.9
-     - -156.8 / -156.8
-   * - ``npu_out_ready``
-     - hold
-     - 298.5 / 298.5
-     - 230.1 / 230.2
+     - 349.6 / 349.6
+     - 249.3 / 249.4
    * - ``npu_out_`` outputs
      - late arrival
-     - 725.7 / 725.1
-     - 441.2 / 441.0
+     - 744.5 / 744.0
+     - 447.9 / 447.8
    * - ``npu_out_`` outputs
      - early arrival
-     - 536.4 / 536.9
-     - 333.3 / 333.4
-   * - ``scan_in[15:0]``
-     - setup
-     - -147.1 / -147.1
-     - -143.2 / -143.1
-   * - ``scan_in[15:0]``
-     - hold
-     - 320.9 / 320.8
-     - 226.4 / 226.4
+     - 562.9 / 563.1
+     - 345.7 / 346.0
    * - ``rst_n``
      - max_delay
-     - 678.1 / 677.8
-     - 590.6 / 590.4
+     - 649.3 / 649.2
+     - 527.0 / 526.9
 
 Placing the block
 -----------------
 
 All signal pins stand on two edges. The west edge holds 527 pins on M4,
-the NPU ingress ports and ``rst_n`` along the strip west of the tiles and
-the NPU egress ports above them along the hub. The north edge holds 119
-pins on M5, the APB ports with ``pclk`` and ``presetn`` west of the middle,
-the scan ports east of it and ``clk`` 2 um from the north-east corner. The
+the NPU ingress ports and ``rst_n`` along the strip west of the tiles (y
+165.6 to 190.4 um) and the NPU egress ports above them along the hub (y
+221.6 to 264.7 um). The north edge holds 119 pins on M5, the APB ports
+with ``pclk`` and ``presetn`` west of the store (x 2.0 to 59.1 um), the
+scan ports east of the middle and ``clk`` 2 um from the north-east corner.
+Against release 1.2 the die is smaller, so every pin has moved; the edges
+and layers are the same, and ``doc/pin_order_kriens_attn.csv`` gives each
+pin's place (release 1.3's hand-off copy). The
 top routes signals on M2 to M7, and M8 and M9 carry near-solid supply
 meshes over the whole die, so no SoC wiring may cross the block.
 
@@ -226,16 +214,16 @@ joins from above.
      - Measured, VDD and VSS
    * - Tile, from its M7 pins to its cells
      - 1.0%
-     - 0.80% (5.63 mV) and 0.89% (6.20 mV), release run T15
+     - 0.80% (5.63 mV) and 0.89% (6.20 mV), release run T17
    * - Top, from the feed points to the tile pins and to its own cells
        and macros
      - 2.0%
-     - 1.57% (11.0 mV) and 1.48% (10.4 mV), release run S12
+     - 1.58% (11.1 mV) and 1.59% (11.1 mV), release run S15
    * - Total per rail
      - 3.0%
-     - 2.37% and 2.37%
+     - 2.38% and 2.48%
 
-The final outline has 7 rows and 21 columns of pads, 77 on VDD and 70 on VSS. The block draws 296.5 mW on the workload, 219.7 mW of it in the four tiles (54.92 mW each, their macros' 24 mW included) and 42 mW in the top's macros, which is about 424 mA per rail at 0.7 V, 5.5 mA a VDD pad and 6.1 mA a VSS pad. In the top's analysis each tile draws its own run's
+Release 1.3's outline has 6 rows and 19 columns of pads, 60 on VDD and 54 on VSS (release 1.2's: 7 x 21, 77 and 70); ``signoff/kriens_attn_power_aligned.toml`` lists every feed point. The block draws 296.5 mW on the workload, 219.7 mW of it in the four tiles (54.92 mW each, their macros' 24 mW included) and 42 mW in the top's macros, which is about 424 mA per rail at 0.7 V, 5.5 mA a VDD pad and 6.1 mA a VSS pad. In the top's analysis each tile draws its own run's
 power through its pins, and the macros count 5 mW per 256 x 128 and 2 mW
 per 256 x 32 at full rate, an estimate rather than a figure from their
 views.
@@ -495,14 +483,9 @@ Caveats
 * The kit gives the SRAM macros as abstracts without layout, so their
   cells in both GDS files are empty. The block's DRC and LVS have seen
   only the abstracts, and the SoC's merge must supply the macros' layout.
-* The tile's views rest on the flow's own extraction. For the top's ports
-  that extraction moved figures by up to 30 ps against sign-off's, and
-  only the top's views are checked against their layout.
-* The tile's views time two inputs of a gate that one signal drives as
-  switching together, which sign-off does not. Written as sign-off reads
-  them, they came out lower by at most 2.6 ps (the minimum period) and
-  1.2 ps on a port (``out_ready`` hold), so the handed-off tile views are
-  the more pessimistic.
+* The tile's views rest on the flow's own extraction. The hand-off's view
+  check of the tile, against sign-off's parasitics, passes with its largest
+  row at 9.9 ps (slow ``in_`` setup) against a tolerance of 10 ps.
 * The views cover the func mode. Shift timing at the boundary comes from
   the shift constraints alone.
 * The handed-off constraints read the sign-off command's own file for the
@@ -512,14 +495,17 @@ Caveats
 Sign-off status
 ---------------
 
-Release 1.2 (``make signoff`` from a clean clone of commit 7a7353a) is
-the release: SIGNOFF PASS for the tile and for the top (runs T15 and
-S12), every project check passing, an empty ``signoff/pending``, the
-hand-off views and pin order written with the view check within 1.0 ps,
-and the sign-off command's release bars (``--release``, runs T16 and S13)
-passed at both levels. The top's final global route had no overflow, and
-detailed routing ended with no violation. It adds the spare cells and the
-metal-only change stage to release 1.1 (commit 4b2e6bb), whose layouts
-hold no spares. A run of commit 966347d had built the same GDS and failed
-only the view check, by 0.5 ps (``runs/release_1_2.rst``). The figures of
-this note are those of release 1.2's release run.
+Release 1.3 (``make signoff`` from a clean clone of commit 8732332) is
+the release: SIGNOFF PASS for the tile and for the top (runs T17 and
+S15), every project check passing, an empty ``signoff/pending``, the
+hand-off views and pin order written with the view checks within 9.9 ps
+(tile) and 1.1 ps (top), and the sign-off command's release bars
+(``--release``, runs T18 and S16) passed at both levels. The tile's GDS is
+release 1.2's; the top is laid out anew in the aligned outline. What
+changes for the SoC against release 1.2: the outline (487.620 x 348.300
+um), every pin's place along the same edges and layers, and the bump
+array (6 x 19, 60 VDD and 54 VSS pads). The top's and the tile's final
+global routes end 2 tracks over the router's adjusted capacity, none over
+the free tracks, and detailed routing ended with no violation
+(``runs/release_1_3.rst``). The figures of this note are those of release
+1.3's release run where they name S15 or T17.

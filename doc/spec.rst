@@ -461,7 +461,7 @@ tile 3. Measured between the middles of the pairs, the tiles and the bands:
    :header-rows: 1
 
    * - Leg
-     - Aligned outline (R16), east-west + north-south
+     - Aligned outline (R17), east-west + north-south
      - Wide outline (release 1.2)
    * - Edge 0 to 1, tile 3's pins to pair 0's band
      - 320 + 53 um
@@ -491,7 +491,7 @@ On the aligned die the latest tile clock pin, tile 0's, is about 530 um of
 trunk and branch from the NE corner: 123 um down the east end to the strip
 at y 224.9 um, 207 um west to the central tap, and 196 um to the pin (560
 um on release 1.2's die). The plan below is release 1.2's; the flat clock
-of R16 gives a latest arrival of 519.7 ps and a skew of 87.0 ps.
+of R17 gives a latest arrival of 501.0 ps and a skew of 86.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +581,7 @@ as they were. Each budget below is the top-side delay of its group, measured fla
 slow corner in func mode on the routed top (``tile-budgets`` on the final
 layouts of S4 and T5), rounded up with at least 27 ps of margin where that
 figure exceeded the first budget. The last two columns give the same
-measurement on the layouts of release 1.3 (tile T13, top R16):
+measurement on the layouts of release 1.3 (tile T13, top R17):
 
 .. list-table::
    :header-rows: 1
@@ -590,74 +590,74 @@ measurement on the layouts of release 1.3 (tile T13, top R16):
      - Direction
      - Top side, S4 (ps)
      - Budget (ps)
-     - Top side, R16 (ps)
-     - Margin, R16 (ps)
+     - Top side, R17 (ps)
+     - Margin, R17 (ps)
    * - ``in_``
      - input
      - 527.0
      - 600
-     - 370.0
-     - 230.0
+     - 383.0
+     - 217.0
    * - ``out_ready``
      - input
      - 310.4
      - 455
-     - 295.5
-     - 159.5
+     - 293.7
+     - 161.3
    * - ``ctl_``
      - input
      - 443.7
      - 500
-     - 288.0
-     - 212.0
+     - 298.2
+     - 201.8
    * - ``live_``
      - input
      - 451.9
      - 500
-     - 256.7
-     - 243.3
+     - 258.6
+     - 241.4
    * - ``rst_n``, ``scan_en``
      - input
      - 390.3
      - 455
-     - 339.0
-     - 116.0
+     - 398.3
+     - 56.7
    * - ``scan_in``
      - input
      - 548.7
      - 600
-     - 418.2
-     - 181.8
+     - 364.3
+     - 235.7
    * - ``qrd_``
      - output
      - 640.2
      - 670
-     - 605.7
-     - 64.3
+     - 589.1
+     - 80.9
    * - ``out_``
      - output
      - 601.9
      - 650
-     - 529.7
-     - 120.3
+     - 493.3
+     - 156.7
    * - ``ctl_``
      - output
      - 616.4
      - 670
-     - 480.3
-     - 189.7
+     - 448.8
+     - 221.2
    * - ``prob_``
      - output
      - 653.0
      - 680
-     - 504.3
-     - 175.7
+     - 500.5
+     - 179.5
    * - ``scan_out``
      - output
      - 604.0
      - 650
-     - 455.1
-     - 194.9
+     - 388.4
+     - 261.6
 
 The budgets were first set from the top at global route. On the routed top
 R7 four output groups took more than those first budgets (``ctl_`` 616.4 ps
@@ -674,9 +674,10 @@ budget, ``out_`` 726.7 ps and ``prob_`` 711.7 ps. The router's repairs had
 strung up to 17 small buffers into each of those wires, a few microns
 apart, as a cure against crosstalk that no limit of ours asks for. Without
 that cure (R12, the release 1.1 layout) every group meets its budget, and
-``qrd_`` keeps the least margin. On the aligned top (R16) the ``qrd_`` leg
+``qrd_`` keeps the least margin. On the aligned top (R17) the ``qrd_`` leg
 runs about 320 um east to west from tile 3's pins to bank 0's band, against
-272 um on the wide one, and keeps 64.3 ps, the least margin again.
+272 um on the wide one, and keeps 80.9 ps; the reset's group ``rst_`` keeps
+the least margin, 56.7 ps.
 
 I/O environment
 ~~~~~~~~~~~~~~~
@@ -748,7 +749,7 @@ placement:
      - 3,999 wires, 18% of the tracks after the reserve
    * - Final global route, tracks over the router's adjusted capacity
        (75% of the free tracks), and edges with more wires than free tracks
-     - 6 on 6 gcell edges, and none (release 1.2: 4, and none)
+     - 2 on 2 gcell edges, and none (R17; release 1.2: 4, and none)
 
 Release 1.2's top had the same die rule with a 190.1 um hub (529.956 x
 378.540 um). Its store stood back to back in the hub's middle, and runs
@@ -758,7 +759,7 @@ bump grid gives this die 6 rows and 19 columns, 60 VDD and 54 VSS pads, 8
 to 9% fewer per area than on release 1.2's die, so each pad carries 28 to
 30% more of the block's current. The same 27 VDD and 24 VSS pads stand
 over the tile row, which draws most of it, and the top's drop is 1.58% and
-1.59% on R16 (release 1.2: 1.57% and 1.48%).
+1.59% on R17 (release 1.2: 1.57% and 1.48%).
 
 The top's logic fills about a tenth of the hub and strip, and it is placed
 at a density of 0.45 with two free sites beside each cell.
@@ -792,7 +793,7 @@ The bump grid is modelled centred on the die, with the die's height and
 width over the pitch rounded down: 6 rows and 19 columns on the aligned
 die, which gives 60 VDD and 54 VSS pads (7 rows and 21 columns, 77 and 70,
 on release 1.2's). The top's drop was 1.58% on VDD and 1.59% on VSS on
-R16. The top's 2.0% holds at every node of
+R17. The top's 2.0% holds at every node of
 the top, its own cells and macros included. The ranking macro is 8.36 um wide and its supply
 pins are M4 rails, so it gets M5, M6 and M7 straps of its own up to M8.
 

@@ -7,7 +7,7 @@ tried shallower hubs with that arrangement. This record covers the
 arrangements that move the hub's traffic instead: what filled the hub of
 release 1.2, the model that predicts it, three arrangements on the
 159.8 um hub (169,838 um2, the deepest within 170,000 um2 at 1.4:1), and
-the layout that was routed, R16. Every run is the top from synthesis to
+the layouts that were routed, R16 and the released R17. Every run is the top from synthesis to
 its final global route at 8 threads, with the tile of release 1.2 and its
 views written under the view settings (commit 96f73d3).
 
@@ -116,13 +116,13 @@ Arrangements on the 159.8 um hub
    * - Arrangement
      - Places
      - Best final global route
-   * - ``aligned`` (runs A1 to A31, layout R16)
+   * - ``aligned`` (runs A1 to A31, layouts R16 and R17)
      - Pair h over tile h, facing out; bank h's registers and tile h's
        forward register under pair h; write bus by slice with the capture
        registers; ingress landing registers in the west strip, egress west
        of the store
      - 1 track over the adjusted capacity (A19, A28, A29); R16, the same
-       settings, 6
+       settings, 6; R17, with the 40 um spare grid, 2
    * - ``spaced`` (B1)
      - Pairs evenly along the row, each bank's registers and forward
        register in the gap east of its pair at the store's height, so that
@@ -145,7 +145,7 @@ macros, where the router counts 2,485 wires, 59% of the three layers.
 .. figure:: ../doc/images/congestion_aligned.png
    :width: 600
 
-   Final global route of R16, horizontal layers left, vertical right, use
+   Final global route of R17, horizontal layers left, vertical right, use
    after the reserve from blue to red (white above 100%), drawn by
    ``scripts/congestion_map.py``. ``congestion_spaced.png`` and
    ``congestion_beside.png`` beside it show B1 and C1.
@@ -236,7 +236,13 @@ after that route, SS setup and hold, FF hold.
      - A19 with each pair's x on whole database units (commit 58b1a26)
      - 6
      - Between the bands; +39.2 / +31.3, +9.3; detailed routing 0
-       violations
+       violations. Whole sign-off S14 passed every check but ``record``.
+       The top's trial change found no spares near the APB registers.
+   * - R17
+     - R16 with the top's spare grid at 40 um (commit 8732332)
+     - 2
+     - +87.6 setup and +6.6 FF hold after detailed routing; 0 violations;
+       the trial change maps onto 35 spares
 
 Why the last tracks stay
 ------------------------
@@ -253,9 +259,9 @@ gave those as 0 overflow, counting edges short of tracks, while the
 compact record counted tracks over the adjusted capacity; both are now
 given.
 
-R16 was routed in detail from a final global route 6 tracks over the
-adjusted capacity, with no edge short of tracks, against the rule of
-starting detailed routing only from one with no overflow. No outline or
+R16 and R17 were routed in detail from final global routes 6 and 2
+tracks over the adjusted capacity, with no edge short of tracks, against
+the rule of starting detailed routing only from one with no overflow. No outline or
 setting that we ran reached 0 on that count, including release 1.2's own
 layout, and the released tile stays 2 over.
 

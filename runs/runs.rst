@@ -671,7 +671,7 @@ tiles.
      - +89.1 (SS)
      - 0
      - +7.9 (FF)
-     - 0
+     - 4 over the adjusted capacity, none over the free tracks
      - 0
      - 24,640 synthesized, 41,496 placed, flat skew 80.3 ps
    * - K16
@@ -711,7 +711,7 @@ tiles.
      - +25.4 (SS)
      - 0
      - +8.4 (FF)
-     - 0
+     - 2 over the adjusted capacity, none over the free tracks
      - 0
      - same GDS as T13
    * - S12, S13
@@ -721,9 +721,49 @@ tiles.
      - +89.1 (SS)
      - 0
      - +7.9 (FF)
-     - 0
+     - 4 over the adjusted capacity, none over the free tracks
      - 0
      - same GDS as R15, view check within 1.0 ps
+   * - R16, S14
+     - kriens_attn
+     - 58b1a26, aligned outline, 50 um spare grid
+     - GDS and whole sign-off: every check but ``record`` passed
+     - +48.0 (SS)
+     - 0
+     - +9.0 (FF)
+     - 6 over the adjusted capacity, none over the free tracks
+     - 0
+     - 169,838 um2; trial change short of spares near the APB registers
+   * - R17
+     - kriens_attn
+     - 8732332, aligned outline, 40 um spare grid
+     - GDS, trial changes with ``--only`` sign-offs
+     - +87.6 (flow, SS)
+     - 0
+     - +6.6 (FF)
+     - 2 over the adjusted capacity, none over the free tracks
+     - 0
+     - 47 spare clusters, 2.30%
+   * - T17, T18
+     - head_tile
+     - 8732332, release run from a clean clone (layout T13 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS; T18 with ``--release``
+     - +25.4 (SS)
+     - 0
+     - +8.4 (FF)
+     - 2 over the adjusted capacity, none over the free tracks
+     - 0
+     - same GDS as T13, views under the view settings
+   * - S15, S16
+     - kriens_attn
+     - 8732332, release run from a clean clone (layout R17 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS; S16 with ``--release``
+     - +88.6 (SS)
+     - 0
+     - +6.6 (FF)
+     - 2 over the adjusted capacity, none over the free tracks
+     - 0
+     - same GDS as R17, view checks within 9.9 ps (tile) and 1.1 ps (top)
 
 RTL freeze
 ----------

@@ -43,19 +43,19 @@ head_tile-eco-head_tile_trial,timed_endpoints,21370
 head_tile-eco-head_tile_trial,wire_length_um,176764
 kriens_attn,bench_bank_latency_cycles,6
 kriens_attn,bench_layer_cycles,88764
-kriens_attn,cell_area_um2,6249.27
-kriens_attn,core_area_um2,198652
-kriens_attn,die_area_um2,200610
+kriens_attn,cell_area_um2,6242.41
+kriens_attn,core_area_um2,168037
+kriens_attn,die_area_um2,169838
 kriens_attn,excepted_endpoints,1586
 kriens_attn,exceptions,12
-kriens_attn,hold_slack_ns,0.007868
+kriens_attn,hold_slack_ns,0.006563
 kriens_attn,max_delays_ns,10.909
 kriens_attn,period_ns,0.909
-kriens_attn,power_mw,296.516
-kriens_attn,setup_slack_ns,0.089059
+kriens_attn,power_mw,296.511
+kriens_attn,setup_slack_ns,0.08862
 kriens_attn,synth_cells,24640
-kriens_attn,timed_endpoints,41015
-kriens_attn,wire_length_um,1.03817e+06
+kriens_attn,timed_endpoints,41011
+kriens_attn,wire_length_um,1.04378e+06
 kriens_attn-eco-kriens_attn_trial,bench_bank_latency_cycles,6
 kriens_attn-eco-kriens_attn_trial,bench_layer_cycles,88764
 kriens_attn-eco-kriens_attn_trial,cell_area_um2,6243.13

@@ -216,3 +216,47 @@ to ``u_ingress.land_data[222]``, hold +11.4 ps (FF), static drop 1.58% and
    PASS  mutants      2 of 2 items passed, 1935 s
    PASS  routing      5 of 5 items passed, 2280 s
    SIGNOFF PASS kriens_attn: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Release 1.3 bars (S16)
+----------------------
+
+The top of release 1.3 (layout R17, commit 8732332) with ``--release``, from
+the release run's clean clone, 2,056 s on 8 threads:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  placement    4 of 4 items passed, 46 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  grid         7 of 7 items passed, 113 s
+   PASS  equiv        6 of 6 items passed, 140 s
+   PASS  bench        15 of 15 items passed, 208 s
+   PASS  parasitics   3 of 3 items passed, 230 s
+   PASS  crossings    8 of 8 items passed, 231 s
+   PASS  electrical   13 of 13 items passed, 231 s
+   PASS  slack        36 of 36 items passed, 232 s
+   PASS  corners      11 of 11 items passed, 232 s
+   PASS  coverage     3 of 3 items passed, 245 s
+   PASS  rtl          7 of 7 items passed, 326 s
+   PASS  macros       15 of 15 items passed, 358 s
+   PASS  constrained  19 of 19 items passed, 426 s
+   PASS  clocks       16 of 16 items passed, 426 s
+   PASS  exceptions   3 of 3 items passed, 426 s
+   PASS  sdc          21 of 21 items passed, 427 s
+   PASS  power        4 of 4 items passed, 452 s
+   PASS  lvs          7 of 7 items passed, 499 s
+   PASS  gatesim      22 of 22 items passed, 543 s
+   PASS  ir           2 of 2 items passed, 755 s
+   PASS  routing      5 of 5 items passed, 971 s
+   PASS  mutants      2 of 2 items passed, 1294 s
+   PASS  drc          3 of 3 items passed, 2051 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kriens_attn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
