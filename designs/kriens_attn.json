@@ -71,7 +71,8 @@
       "+test=commit",
       "+test=backpressure",
       "+test=rank_barrier",
-      "+test=apb"
+      "+test=apb",
+      "+test=apb_reset_copy"
     ]
   },
   "spec": "doc/spec.rst",

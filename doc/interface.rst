@@ -205,9 +205,13 @@ reset has ended.
      - Every APB register returns to its reset value, and so does the
        committed configuration, which is then illegal until the next commit.
        A running frame goes on with the copy that it took at its start. A
-       copy that the core requested before ``presetn`` fell and that is
-       still open is answered with the set committed before the reset, so
-       a frame that was starting then runs with that set.
+       copy request counts as raised before the reset if the APB side sees
+       it no later than the ``pclk`` edge at which its synchronized reset
+       takes effect (two or three edges after ``presetn`` falls). Such a
+       request is answered with the set committed before the reset, so a
+       frame that was starting then runs with that set. A later request
+       meets the reset set, so the copy fails with ``CFG_ERROR``, and the
+       frame runs with the next set that is committed.
        The status registers read their reset values until the next status
        transfer after the reset.
    * - both

@@ -367,7 +367,9 @@ data-holding flops have no reset; only request and acknowledge flops do.
 
 Configuration crossing. The core raises ``cfg_req``. The APB side, on
 seeing it rise while its ``cfg_ack`` is low, loads the holding flops from
-the committed set and raises ``cfg_ack``. The core, on seeing the
+the committed set and raises ``cfg_ack``. While it sees neither request nor
+acknowledge, it loads them from the committed set in every cycle, so they
+follow each commit and, in reset, the reset set. The core, on seeing the
 acknowledge, copies the holding flops and drops its request. The APB side
 drops the acknowledge when it sees the request low. The core starts a new
 request only while it sees the acknowledge low.
@@ -391,7 +393,12 @@ round trip end:
   frame is loaded after the request that asked for it.
 * After ``presetn``, the APB side answers a configuration request that is
   still up without loading the holding flops, and loads them again only for
-  a request that rises after it has seen the request low.
+  a request that rises after it has seen the request low. The flops then
+  hold the set committed before the reset if the APB side saw the request
+  no later than the edge at which its synchronized reset took effect, and
+  the reset set if it saw the request later, which fails the core's checks
+  and sets ``CFG_ERROR``. The core copies them only while the acknowledge
+  is up, and they never load then.
 
 These rules assume that each reset port stays low for at least four
 ``pclk`` periods. A shorter core reset can end before the APB side has seen

@@ -1246,6 +1246,73 @@ module kriens_attn_tb;
     wait_idle();
   endtask
 
+  // presetn against the configuration copy of a frame that is starting. The set committed again after the reset
+  // equals the one committed before it, so the frame must give that set's rows whichever of the two it takes, and
+  // never those of the set copied for the frame before. A frame offered while the synchronized APB reset is on
+  // meets the reset set and must wait for the next commit.
+  task automatic test_apb_reset_copy();
+    config_t first_cfg = frame_builder::make_config(4, 6, 1, 0, 1, 3, 16);
+    config_t second_cfg = frame_builder::make_config(4, 6, 1, 0, 1, 3, 48);
+    config_t third_cfg = frame_builder::make_config(4, 6, 1, 0, 1, 3, 200);
+    config_t fourth_cfg = frame_builder::make_config(4, 6, 1, 0, 1, 3, 96);
+    longint start_beats;
+
+    program_config(first_cfg);
+    frame_builder::queue_frame(first_cfg);
+    wait_idle();
+
+    // presetn a few cycles after the offer, before the copy is loaded
+    program_config(second_cfg);
+    in_enable = 1'b0;
+    frame_builder::queue_frame(second_cfg);
+    cfg_error_allowed = 1'b1;
+    @(posedge pclk);
+    #0.5ns;
+    in_enable = 1'b1;
+    repeat (4)
+      @(posedge clk);
+    #0.2ns;
+    presetn = 1'b0;
+    register_map::apb_reset();
+    note("presetn low four cycles after the frame was offered");
+    repeat (4)
+      @(posedge pclk);
+    #1.3ns;
+    presetn = 1'b1;
+    repeat (40)
+      @(posedge pclk);
+    program_config(second_cfg);
+    wait_idle();
+
+    // Offer while the synchronized APB reset is on
+    program_config(third_cfg);
+    in_enable = 1'b0;
+    frame_builder::queue_frame(fourth_cfg);
+    cfg_error_allowed = 1'b1;
+    start_beats = beats_in_total;
+    @(posedge pclk);
+    #1.1ns;
+    presetn = 1'b0;
+    register_map::apb_reset();
+    repeat (3)
+      @(posedge pclk);
+    #2.3ns;
+    in_enable = 1'b1;
+    note("frame offered while the synchronized APB reset is on");
+    repeat (3)
+      @(posedge pclk);
+    #0.8ns;
+    presetn = 1'b1;
+    repeat (300)
+      @(posedge pclk);
+    if (beats_in_total != start_beats)
+      report_error("ingress accepted a beat before the first commit after presetn");
+    else
+      wait_cfg_error();
+    program_config(fourth_cfg);
+    wait_idle();
+  endtask
+
   task automatic test_status_reset();
     config_t cfg = frame_builder::make_config(2, 3, 3, 0, 1, 2, 16);
     program_config(cfg);
@@ -1470,6 +1537,7 @@ module kriens_attn_tb;
       "qgaps":         watchdog_us = 60.0;
       "reset_core":    watchdog_us = 60.0;
       "reset_apb":     watchdog_us = 60.0;
+      "apb_reset_copy": watchdog_us = 40.0;
       "status_reset":  watchdog_us = 80.0;
       "commit":        watchdog_us = 100.0;
       "backpressure":  watchdog_us = 80.0;
@@ -1514,6 +1582,7 @@ module kriens_attn_tb;
       "qgaps":         test_qgaps();
       "reset_core":    test_reset_core();
       "reset_apb":     test_reset_apb();
+      "apb_reset_copy": test_apb_reset_copy();
       "status_reset":  test_status_reset();
       "commit":        test_commit();
       "backpressure":  test_backpressure();

@@ -64,6 +64,7 @@ module cfg_sync (
   logic cfg_req_sync;
   logic cfg_armed;                      // the request was seen low since presetn
   logic cfg_load;
+  logic cfg_track;
   logic hold_clk;
 
   sync_2ff u_sync_cfg_req (
@@ -74,6 +75,13 @@ module cfg_sync (
 
   // A request that is still up after presetn is answered without a load.
   assign cfg_load = presetn & cfg_req_sync & ~cfg_ack & cfg_armed;
+
+  // With neither request nor acknowledge seen, the holding flops follow the
+  // committed set, in reset too. A request that was seen no later than the
+  // edge at which presetn took effect thus finds the set committed before
+  // the reset, and a later one the reset set. The core copies only while
+  // the acknowledge is up, and the request stays seen until it has.
+  assign cfg_track = ~cfg_req_sync & ~cfg_ack;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
@@ -87,7 +95,7 @@ module cfg_sync (
 
   clock_gate u_gate_hold (
     .clk     (pclk),
-    .enable  (cfg_load),
+    .enable  (cfg_load | cfg_track),
     .scan_en (scan_en),
     .gclk    (hold_clk)
   );
