@@ -127,10 +127,11 @@ A frame starts when ``npu_in_valid`` is seen high while the core is idle.
 The core then requests a copy of the committed configuration, checks it,
 and raises ``npu_in_ready`` only once a copy that was requested after that
 point has passed its checks. If the copy fails, the ``CFG_ERROR`` status bit
-is set and the core requests a new copy as soon as the handshake is free,
-for as long as ``npu_in_valid`` stays high. ``npu_in_valid`` may fall again
-before ``npu_in_ready`` rises; the core then keeps trying until a copy
-passes, and the frame starts with the next beat.
+is set and the core requests a new copy as soon as the handshake is free.
+``npu_in_valid`` may fall again before ``npu_in_ready`` rises. The core
+keeps requesting, whatever ``npu_in_valid`` does, until a copy passes. It
+then starts layer 0 (``BUSY`` 1) and raises ``npu_in_ready`` with no beat
+on the link, and layer 0 then waits for the next beat.
 
 Each layer takes exactly ``12N`` beats, in this order:
 
@@ -170,7 +171,10 @@ Once raised, ``npu_out_valid`` and the data and sideband stay unchanged
 until the transfer. The NPU may hold ``npu_out_ready`` low for any time.
 A token's rows go out only after all four tiles have written them, so the
 ready of one link never blocks the other inside a layer, but back-pressure
-on egress delays the layer barrier.
+on egress delays the layer barrier. A token's rows go out only after the Q
+rows of the next live token have been taken, or after the layer's last
+beat, so the NPU must not wait for a token's output before sending the
+following Q rows.
 
 Resets
 ------
@@ -198,9 +202,10 @@ reset has ended.
        ingress, egress, the ranker and the layer controller return to idle.
        The memories keep their contents but are read again only after they
        are written. The APB registers and the committed configuration keep
-       their values. ``STATUS`` shows the reset state (idle, ``FRAMES`` 0,
-       ``CFG_ERROR`` 0, mask all zero) once the status crossing has run
-       after the reset. The NPU must restart the frame from its first beat.
+       their values. The core publishes the reset state (idle,
+       ``FRAMES`` 0, ``CFG_ERROR`` 0, mask all zero) by itself after its
+       flush, so ``STATUS`` shows it within 12 ``pclk`` cycles after
+       ``rst_n`` rises. The NPU must restart the frame from its first beat.
    * - ``presetn`` alone
      - Every APB register returns to its reset value, and so does the
        committed configuration, which is then illegal until the next commit.
@@ -313,18 +318,19 @@ next copy that passes clears it. A commit during a frame changes only the
 committed set: the running frame keeps its copy, and the next frame takes
 the new set.
 
-The core publishes a status snapshot at each layer start and at each frame
-end. ``BUSY`` is high from frame start to frame end. ``LAYER`` is the index
-of the running layer, or of the last layer after the frame ends. ``FRAMES``
-counts finished frames since the core reset, modulo 256. ``LIVE`` holds the
-layer mask of the running layer; after the frame ends it holds the mask
-that the last layer's ranking left, or the last layer mask if that layer
-did not rank. ``QLAT`` holds, for each tile, the worst latency of any Q
-read of the frame, from the edge that raises the tile's read request to
-the edge that captures the row in the tile, saturated at 15; it is cleared
-at frame start. A snapshot reaches the APB side within about six ``pclk``
-cycles; when the core publishes again before the last transfer has
-finished, the newer snapshot follows it, and older ones may be skipped.
+The core publishes a status snapshot at each layer start, at each frame end
+and after each failed copy (``BUSY`` 0, ``CFG_ERROR`` 1, the other fields
+not specified). ``BUSY`` is high from the start of layer 0 to the frame end.
+``LAYER`` is the index of the running layer, or of the last layer after the
+frame ends. ``FRAMES`` counts finished frames since the core reset, modulo
+256. ``LIVE`` holds the layer mask of the running layer; after the frame
+ends it holds the mask that the last layer's ranking left, or the last layer
+mask if that layer did not rank. ``QLAT`` holds, for each tile, the worst
+latency of any Q read of the frame, from the edge that raises the tile's
+read request to the edge that captures the row in the tile, saturated at 15;
+it is cleared at frame start. A snapshot reaches the APB side within about
+six ``pclk`` cycles; when the core publishes again before the last transfer
+has finished, the newer snapshot follows it, and older ones may be skipped.
 
 Tile ports
 ----------

@@ -235,9 +235,10 @@ N live keys takes 2N cycles.
 
 Time is counted in pass slots. In slot n the tile runs the score pass of
 query n and the value pass of query n-1. A slot lasts ``max(2N, 12)``
-cycles. A slot starts only on an even cycle of the tile's free-running
-phase bit, so the two cycles of every key step are the same two phases in
-both passes.
+cycles, and below N = 40 at least as long as the finish stage needs (about
+55 to 66 cycles). A slot starts only on an even cycle of the tile's
+free-running phase bit, so the two cycles of every key step are the same two
+phases in both passes.
 
 Score pass
 ~~~~~~~~~~
@@ -427,9 +428,9 @@ Budgets
 Layer time
 ~~~~~~~~~~
 
-For N live tokens a layer takes 8N cycles of K/V ingress, a few cycles for
-the first Q row, then N+1 slots of 2N cycles, then a short tail for the
-last normalization and four egress beats. For N = 208:
+For N of 40 or more live tokens a layer takes 8N cycles of K/V ingress, a
+few cycles for the first Q row, then N+1 slots of 2N cycles, then a short
+tail for the last normalization and four egress beats. For N = 208:
 
 .. list-table::
    :header-rows: 1
