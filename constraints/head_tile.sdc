@@ -1,6 +1,6 @@
 # MODE
 # Sign-off sets SIGNOFF_MODE to func or shift. The flow uses merged, which has the func clock and leaves scan_en
-# free, so that hold repair also covers the shift paths.
+# free, so that hold repair also covers the shift paths and the scan_en tree.
 set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
@@ -43,10 +43,10 @@ set_load 4 [all_outputs]
 if {$sdc_mode eq "func"} {
   # Scan shift off in func mode
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$sdc_mode eq "shift"} {
-  # Scan shift on in shift mode
-  set_case_analysis 1 [get_ports scan_en]
 }
+# In shift mode scan_en is free: it changes between shift and capture cycles, which both run at the shift period,
+# so its tree to the scan flops and the clock gates is timed there, in setup and hold, with the scan and the
+# functional paths into each flop.
 
 # PORT BUDGETS
 # Port delays count from the mean clock arrival at the registers. Once the clock tree is built, at_mean_arrival
@@ -64,6 +64,7 @@ set input_budget(control)  500
 set input_budget(live)     500
 set input_budget(reset)    455
 set input_budget(scan)     600
+set input_budget(scan_enable) 6000
 set output_budget(qrd)     670
 set output_budget(out)     650
 set output_budget(control) 670
@@ -99,9 +100,19 @@ set_output_delay {*}$outside -max $output_budget(prob) $rank_outputs
 set_output_delay {*}$outside -min 0 $rank_outputs
 
 # RESET AND SCAN
-# rst_n is the synchronized core reset and lands on a local flop, so it is timed like data
-set_input_delay {*}$outside -max $input_budget(reset) [get_ports {rst_n scan_en}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
+# rst_n is the synchronized core reset and lands on a local flop, so it is timed like data. scan_en changes only
+# between shift and capture, at the shift period. The top takes it a quarter period after the mean clock arrival
+# and adds its own tree, and the tile takes it at 6,000 ps, which leaves 4 ns for the tile's tree. The flow's merged
+# mode times scan_en with rst_n at the func period instead, which is tighter. In func mode case analysis holds it.
+if {$sdc_mode eq "merged"} {
+  set_input_delay {*}$outside -max $input_budget(reset) [get_ports {rst_n scan_en}]
+  set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
+} else {
+  set_input_delay {*}$outside -max $input_budget(reset) [get_ports rst_n]
+  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+  set_input_delay {*}$outside -max $input_budget(scan_enable) [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
 set_input_delay {*}$outside -max $input_budget(scan) [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
 set_output_delay {*}$outside -max $output_budget(scan) [get_ports scan_out]

@@ -1,6 +1,6 @@
 # MODE
 # Sign-off sets SIGNOFF_MODE to func or shift. The flow uses merged, which has the func clocks and leaves scan_en
-# free, so that hold repair also covers the shift paths.
+# free, so that hold repair also covers the shift paths and the scan_en tree.
 set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
@@ -45,10 +45,10 @@ set_load 4 [all_outputs]
 if {$sdc_mode eq "func"} {
   # Scan shift off in func mode
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$sdc_mode eq "shift"} {
-  # Scan shift on in shift mode
-  set_case_analysis 1 [get_ports scan_en]
 }
+# In shift mode scan_en is free: it changes between shift and capture cycles, which both run at the shift period,
+# so its tree to the scan flops, the clock gates and the tiles' scan_en pins is timed there, in setup and hold, with
+# the scan and the functional paths into each flop.
 
 # PORT BUDGETS
 # Port delays count from the mean clock arrival at the registers. Once the clock tree is built, at_mean_arrival
@@ -82,7 +82,8 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # SCAN
 # The tester's timing is not given, so scan ports take half the period of their chain's clock. Chains 0 to 15 run
-# on clk and chain 16 on pclk. The ports keep their delays in func mode, where scan_en holds the chains off.
+# on clk and chain 16 on pclk. The ports keep their delays in func mode, where case analysis holds scan_en at 0 and
+# so the chains off.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -92,18 +93,28 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set core_scan_budget [expr {($clk_period + 1) / 2}]
 set apb_scan_budget [expr {($pclk_period + 1) / 2}]
 
-set_input_delay {*}$core_outside -max $core_scan_budget [get_ports [concat scan_en $core_scan_in]]
-set_input_delay {*}$core_outside -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core_outside -max $core_scan_budget [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max $core_scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-if {$sdc_mode eq "merged"} {
-  # Merged mode is the flow's only. scan_en setup is judged in shift mode at the shift period and is off in func mode
-  set_false_path -setup -from [get_ports scan_en]
-}
 set_input_delay {*}$apb_outside -max $apb_scan_budget [get_ports {scan_in[16]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb_outside -max $apb_scan_budget [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[16]}]
+
+# scan_en also gates every scan output, so its path to a scan output must fit one shift period together with the
+# output's half, and it takes a quarter. It counts from both clocks, so that the pclk flops get a hold check too.
+set scan_enable_budget [expr {$pclk_period / 4}]
+set_input_delay {*}$core_outside -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_outside -max $scan_enable_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+if {$sdc_mode eq "merged"} {
+  # Merged mode is the flow's only, at the func period. scan_en changes only between shift and capture at the shift
+  # period, where sign-off's shift mode times its setup with the port free, and func mode holds it at 0. Its hold is
+  # repaired here.
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # RESETS
 # Both reset ports are asynchronous at the pin. Their zero input delays name a clock but no reference pin, so the

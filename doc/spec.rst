@@ -808,8 +808,13 @@ pins are M4 rails, so it gets M5, M6 and M7 straps of its own up to M8.
 Modes and scan
 --------------
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
-and ``scan_en`` is 1. Scan chains each hold one clock. The tile has 8
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns.
+``scan_en`` is 1 in shift cycles and 0 in the capture cycles between them,
+which run at the same period, so the shift mode's constraints leave it free
+and time its changes at that period, and ``func`` holds it at 0. Because
+``scan_en`` also gates every scan output, the top gives it a quarter of the
+shift period, from both clocks, and the scan data ports half (the tester's
+timing is not given). Scan chains each hold one clock. The tile has 8
 chains on ``clk``. The top threads them through its own flops and the
 tiles, in 16 chains on ``clk`` and one on ``pclk``. No chain is longer than
 2,000 flops, and none ends on a synchronizer's first stage. Clock gates are

@@ -43,8 +43,11 @@ which is the mean arrival at the tile pins plus the tile's own 186.5 ps:
 
 Against C1 (slow setup -308.3 ps), the repair after the tree now closes:
 the trunk places the hub level with the tile sinks, and the flow's merged
-mode no longer times ``scan_en`` setup at 909 ps (shift mode judges it at
-the shift period).
+mode no longer times ``scan_en`` setup at 909 ps. The reason given then,
+that shift mode judged it at the shift period, was wrong: shift mode held
+the port at 1 by case analysis, so no mode timed the ``scan_en`` tree
+until release 1.4 left the port free in shift mode (record "Release
+1.4").
 
 Global routing (runs R1 to R4)
 ------------------------------

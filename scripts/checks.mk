@@ -95,14 +95,23 @@ clock-tile: $(call check_inputs,head_tile) scripts/clock_budget.tcl scripts/read
 	test $$status -eq 0
 
 # TILE PORT BUDGETS
-# The top-side delay of each tile port group, flat at the slow corner in func mode, against the tile's budget
+# The top-side delay of each tile port group, flat at the slow corner in both modes, against the tile's budget.
+# scan_en is timed in shift mode only, since func mode holds it.
+define tile_budgets
+$(call flat_design,slow) SDC=$(SDC_kriens_attn) SIGNOFF_MODE=$(1) TILES="$(FLAT_TILES)" TILE_SDC=$(SDC_head_tile) \
+OUT_CSV=$(CHECKS)/budgets/tile_budgets_$(1).csv \
+$(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/tile_budgets.tcl > $(CHECKS)/budgets/tile_$(1).log 2>&1; \
+status=$$?; sed -n '/^mode /,$$p' $(CHECKS)/budgets/tile_$(1).log | grep . || tail -20 $(CHECKS)/budgets/tile_$(1).log; \
+test $$status -eq 0
+endef
+
 tile-budgets: $(FLAT_INPUTS) scripts/tile_budgets.tcl $(SDC_head_tile)
 	@mkdir -p $(CHECKS)/budgets
-	$(call flat_design,slow) SDC=$(SDC_kriens_attn) SIGNOFF_MODE=func TILES="$(FLAT_TILES)" TILE_SDC=$(SDC_head_tile) \
-	OUT_CSV=$(CHECKS)/budgets/tile_budgets.csv \
-	$(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/tile_budgets.tcl > $(CHECKS)/budgets/tile.log 2>&1; \
-	status=$$?; sed -n '/^group /,$$p' $(CHECKS)/budgets/tile.log | grep . || tail -20 $(CHECKS)/budgets/tile.log; \
-	test $$status -eq 0
+	@rm -f $(CHECKS)/budgets/tile_budgets.csv
+	$(call tile_budgets,func)
+	$(call tile_budgets,shift)
+	{ cat $(CHECKS)/budgets/tile_budgets_func.csv; tail -n +2 $(CHECKS)/budgets/tile_budgets_shift.csv; } \
+	  > $(CHECKS)/budgets/tile_budgets.csv
 
 # SLVT SHARE
 vt-share: $(addprefix vt-share-,$(LEVELS))

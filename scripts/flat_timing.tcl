@@ -6,20 +6,6 @@ source [file join [file dirname [info script]] read_design.tcl]
 # arrival, so clock_tree_built is set before it is read.
 set ::clock_tree_built $::env(CLOCK_TREE)
 
-# A clock gate whose test enable is held at 1 passes no rising edge in this timer, so in shift mode every register
-# behind a gate would go untimed and the mean clock arrival of the port budgets would leave them out. The test
-# enables are held at 0 instead, which passes the clock as the held 1 does, with the functional enable free.
-if { $::env(SIGNOFF_MODE) eq "shift" } {
-  set gate_enables {}
-  foreach gate [get_cells -hierarchical -quiet * -filter "ref_name =~ ICG*"] {
-    lappend gate_enables [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
-  }
-  if { [llength $gate_enables] == 0 } {
-    error "no clock gate found for shift mode"
-  }
-  set_case_analysis 0 $gate_enables
-  puts "shift mode: test enables of [llength $gate_enables] clock gates held at 0"
-}
 require_files $::env(SDC)
 read_sdc $::env(SDC)
 if { $::clock_tree_built } {
@@ -44,6 +30,18 @@ set mode $::env(SIGNOFF_MODE)
 set corner $::env(CORNER)
 if { abs($setup_worst) > 1e20 || abs($hold_worst) > 1e20 } {
   error "no constrained paths in mode $mode at corner $corner"
+}
+
+# SCAN ENABLE
+# In shift mode scan_en is free, and its paths to the scan flops, the clock gates and the tiles must be timed
+if { $mode eq "shift" } {
+  set scan_setup [get_property [get_ports scan_en] slack_max]
+  set scan_hold [get_property [get_ports scan_en] slack_min]
+  if { ![string is double -strict $scan_setup] || ![string is double -strict $scan_hold]
+       || abs($scan_setup) > 1e20 || abs($scan_hold) > 1e20 } {
+    error "scan_en is not timed in mode $mode at corner $corner"
+  }
+  puts [format "scan_en setup worst %.1f, hold worst %.1f" $scan_setup $scan_hold]
 }
 
 # CLOCK GATES

@@ -116,10 +116,13 @@ $(HANDOFF)/head_tile/tile_budgets.csv: FORCE
 	@mkdir -p $(@D)
 	@test -f $(TILE_BUDGETS) || { echo "$(TILE_BUDGETS) does not exist yet: run make tile-budgets CHECK_STAGE=final"; \
 	  echo "on the final layouts first, since the tile's hand-off is not complete without it."; exit 1; }
-	@head -1 $(TILE_BUDGETS) | tr -d '\r' | grep -qx 'port_group,budget_ps,top_side_delay_ps,margin_ps' \
-	  || { echo "$(TILE_BUDGETS) must start with the columns port_group,budget_ps,top_side_delay_ps,margin_ps"; exit 1; }
-	@awk -F, 'NR > 1 && (NF != 4 || $$1 == "" || $$2 !~ /^-?[0-9.]+$$/ || $$3 !~ /^-?[0-9.]+$$/ || $$4 !~ /^-?[0-9.]+$$/) \
-	  { print FILENAME ":" NR ": not a port group with three figures in ps"; bad = 1 } END { exit bad }' $(TILE_BUDGETS)
+	@head -1 $(TILE_BUDGETS) | tr -d '\r' | grep -qx 'mode,port_group,budget_ps,top_side_delay_ps,margin_ps' \
+	  || { echo "$(TILE_BUDGETS) must start with the columns mode,port_group,budget_ps,top_side_delay_ps,margin_ps"; exit 1; }
+	@awk -F, 'NR > 1 && (NF != 5 || $$1 !~ /^(func|shift)$$/ || $$2 == "" || $$3 !~ /^-?[0-9.]+$$/ \
+	  || $$4 !~ /^-?[0-9.]+$$/ || $$5 !~ /^-?[0-9.]+$$/) \
+	  { print FILENAME ":" NR ": not a mode and port group with three figures in ps"; bad = 1 } END { exit bad }' \
+	  $(TILE_BUDGETS)
+	@grep -q '^shift,scan_en input,' $(TILE_BUDGETS) || { echo "$(TILE_BUDGETS) has no scan_en row"; exit 1; }
 	cp $(TILE_BUDGETS) $@
 
 # TOP VIEWS

@@ -7,6 +7,7 @@ require_files $::env(SDC)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
+set mode $::env(SIGNOFF_MODE)
 
 # BUDGETS
 # Read from the tile's own constraints, by the name of each port group there
@@ -16,7 +17,7 @@ close $file
 foreach { match kind name value } [regexp -all -inline -line {^set (input|output)_budget\((\w+)\)\s+([0-9.]+)} $tile_sdc] {
   set budget_of($kind,$name) $value
 }
-array set sdc_group { in in out out qrd qrd live live prob prob ctl control rst reset scan scan }
+array set sdc_group { in in out out qrd qrd live live prob prob ctl control rst reset scan scan scan_en scan_enable }
 proc budget_for { group direction } {
   set key $direction,$::sdc_group($group)
   if { ![info exists ::budget_of($key)] } {
@@ -89,9 +90,12 @@ foreach tile $::env(TILES) {
     if { ![regexp {^(in|out|qrd|live|prob|ctl|scan|rst)_} $name -> group] } {
       error "port $name of $tile is in no group"
     }
-    # The tile's constraints time scan_en with rst_n
+    # Case analysis holds scan_en in func mode, and shift mode times it
     if { $name eq "scan_en" } {
-      set group rst
+      if { $mode eq "func" } {
+        continue
+      }
+      set group scan_en
     }
     set direction [get_property $port direction]
     set inner [leaf_pins [get_pins -quiet -of_objects [get_nets -quiet $tile/$name]]]
@@ -102,6 +106,10 @@ foreach tile $::env(TILES) {
       set loads [lmap pin $inner { expr { [get_property $pin direction] eq "input" ? $pin : [continue] } }]
       set arrival [worst_arrival $loads]
       if { $arrival < -1e20 } {
+        if { $name eq "scan_en" } {
+          error "scan_en of $tile has no arrival in mode $mode"
+        }
+        puts "$tile/$name: no arrival"
         continue
       }
       set delay [expr { $arrival - $mean }]
@@ -111,6 +119,7 @@ foreach tile $::env(TILES) {
       set arrival [worst_arrival $drivers]
       set slack [worst_slack $loads]
       if { $arrival < -1e20 || $slack > 1e20 } {
+        puts "$tile/$name: no arrival or no timed load"
         continue
       }
       set delay [expr { $mean + $period - $arrival - $slack }]
@@ -135,8 +144,8 @@ if { [llength $groups] == 0 } {
 # REPORT
 set failed 0
 set table [open $::env(OUT_CSV) w]
-puts $table "port_group,budget_ps,top_side_delay_ps,margin_ps"
-puts [format "%-6s %-7s %6s %10s %10s %9s  %s" group dir ports budget top_side margin worst_port]
+puts $table "mode,port_group,budget_ps,top_side_delay_ps,margin_ps"
+puts [format "%-5s %-8s %-7s %6s %10s %10s %9s  %s" mode group dir ports budget top_side margin worst_port]
 foreach key [lsort $groups] {
   lassign $key group direction
   set budget [budget_for $group $direction]
@@ -144,10 +153,11 @@ foreach key [lsort $groups] {
   if { $margin < 0 } {
     set failed 1
   }
-  puts [format "%-6s %-7s %6d %10.1f %10.1f %9.1f  %s" $group $direction $count($key) $budget $worst($key) $margin \
-    $where($key)]
-  puts $table [format "%s_ %s,%.0f,%.1f,%.1f" $group $direction $budget $worst($key) $margin]
+  puts [format "%-5s %-8s %-7s %6d %10.1f %10.1f %9.1f  %s" $mode $group $direction $count($key) $budget $worst($key) \
+    $margin $where($key)]
+  puts $table [format "%s,%s %s,%.0f,%.1f,%.1f" $mode [expr { $group eq "scan_en" ? $group : "${group}_" }] $direction \
+    $budget $worst($key) $margin]
 }
 close $table
-puts "tile budgets [expr { $failed ? "FAIL" : "PASS" }]"
+puts "tile budgets $mode [expr { $failed ? "FAIL" : "PASS" }]"
 exit $failed
