@@ -42,9 +42,10 @@ step function-head_tile signoff run signoff/head_tile.toml --only lock,design,be
 function_tile=$!
 
 # SCRIPT CASES
-# The hub model and the congestion map on small inputs counted by hand
+# The hub model and the congestion map on small inputs counted by hand, and the hand-off's mode constraints
 step cases bash -c "python3 tests/cases/hub_model_case.py --work $out/hub_model_case \
-  && python3 tests/cases/congestion_map_case.py --work $out/congestion_map_case" &
+  && python3 tests/cases/congestion_map_case.py --work $out/congestion_map_case \
+  && python3 tests/cases/mode_sdc_case.py --work $out/mode_sdc_case" &
 
 # TILE THROUGH PLACEMENT
 step place-head_tile "${flow[@]}" place-head_tile

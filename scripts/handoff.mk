@@ -21,6 +21,30 @@ VIEW_TOLERANCE_PS       ?= 10
 VIEW_GROUPS_head_tile   := ctl_ in_ live_ out_ prob_ qrd_ rst_ scan_
 VIEW_GROUPS_kriens_attn := npu_in_ npu_out_ apb_ scan_ rst_n presetn
 
+# The handed-off SDC takes one reference pin for each clock and mode, the register nearest the mean at both
+# corners, where sign-off takes one a corner. The slack through a port may differ by the two pins' offset.
+HANDOFF_MODES    := func shift
+SDC_TOLERANCE_PS ?= 2
+
+# Clock arrivals at every register under the project's SDC, one session a mode and corner, on the routed database
+# with sign-off's parasitics
+define clock_arrivals
+LIBS="$(call corner_libs,$(corner_tag_$(3))) $(SRAM_LIBS) $(call tile_lib_of,$(1),$(3))" \
+IN_ODB=$(HANDOFF_ODB_$(1)) IN_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC=$(SDC_$(1)) \
+SIGNOFF_MODE=$(2) CORNER=$(3) OUT=$(HANDOFF_WORK)/$(1)/arrivals_$(2)_$(3).tsv \
+$(PNR_COMMAND) scripts/resolve_sdc.tcl \
+> $(HANDOFF_WORK)/$(1)/arrivals_$(2)_$(3).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/arrivals_$(2)_$(3).log; exit 1; };
+endef
+
+# Port slacks under one SDC, as a table for mode_sdc.py compare
+define sdc_ports
+LIBS="$(call corner_libs,$(corner_tag_$(3))) $(SRAM_LIBS) $(call tile_lib_of,$(1),$(3))" \
+NETLISTS=$(HANDOFF)/$(1)/$(1)_sim.v TOP=$(1) SPEFS=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC=$(4) STANDALONE=$(5) \
+SIGNOFF_MODE=$(2) CORNER=$(3) OUT=$(HANDOFF_WORK)/$(1)/ports_$(2)_$(3)_$(6).tsv \
+$(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/sdc_ports.tcl \
+> $(HANDOFF_WORK)/$(1)/ports_$(2)_$(3)_$(6).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/ports_$(2)_$(3)_$(6).log; exit 1; };
+endef
+
 # GDS contents
 HANDOFF_CELLS_head_tile      := $(HANDOFF_MACROS)
 HANDOFF_CELLS_kriens_attn    := head_tile $(HANDOFF_MACROS)
@@ -46,7 +70,8 @@ handoff_inputs = $(addprefix $(HANDOFF_FINAL_$(1))/$(1).,gds def) $(HANDOFF_ODB_
 	$(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds gds_check.txt $(1).lef $(1)_slow.lib $(1)_fast.lib \
-	$(1).v $(1)_sim.v $(1)_slow.spef $(1)_fast.spef $(1)_func.sdc $(1)_shift.sdc pin_order.csv signoff_inputs.txt)
+	$(1).v $(1)_sim.v $(1)_slow.spef $(1)_fast.spef $(1)_func.sdc $(1)_shift.sdc reference_pins.tsv sdc_check.txt \
+	pin_order.csv signoff_inputs.txt)
 HANDOFF_FILES_head_tile   := $(call handoff_files,head_tile) $(HANDOFF)/head_tile/tile_budgets.csv \
 	$(HANDOFF)/head_tile/view_check.txt
 HANDOFF_FILES_kriens_attn := $(call handoff_files,kriens_attn) $(HANDOFF)/kriens_attn/view_check.txt
@@ -82,8 +107,33 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_sim.v &: $(HANDOFF_ODB_$(1)) scripts
 	$$(PNR_COMMAND) scripts/write_netlists.tcl > $(HANDOFF_WORK)/$(1)/netlists.log 2>&1 \
 	|| { tail -20 $(HANDOFF_WORK)/$(1)/netlists.log; exit 1; }
 
-$(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc &: signoff/$(1).toml $(SDC_$(1)) scripts/mode_sdc.py
-	python3 scripts/mode_sdc.py signoff/$(1).toml $(1) $(HANDOFF)/$(1) --mode func --mode shift
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/reference_$(mode).tsv): $(HANDOFF_WORK)/$(1)/reference_%.tsv: \
+	$(HANDOFF_ODB_$(1)) $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_fast.spef $(SDC_$(1)) \
+	scripts/resolve_sdc.tcl scripts/mode_sdc.py $(call tile_lib_of,$(1),slow) \
+	$(call tile_lib_of,$(1),fast)
+	@mkdir -p $$(@D)
+	$(foreach corner,slow fast,$(call clock_arrivals,$(1),$$*,$(corner)))
+	python3 scripts/mode_sdc.py pick --out $$@ $(foreach corner,slow fast,$(HANDOFF_WORK)/$(1)/arrivals_$$*_$(corner).tsv)
+
+$(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc &: signoff/$(1).toml $(SDC_$(1)) scripts/mode_sdc.py \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/reference_$(mode).tsv)
+	python3 scripts/mode_sdc.py write signoff/$(1).toml $(1) $(HANDOFF)/$(1) $(addprefix --mode ,$(HANDOFF_MODES)) \
+	  $(foreach mode,$(HANDOFF_MODES),--resolved $(HANDOFF_WORK)/$(1)/reference_$(mode).tsv)
+	{ cat $(HANDOFF_WORK)/$(1)/reference_func.tsv; tail -n +2 $(HANDOFF_WORK)/$(1)/reference_shift.tsv; } \
+	  > $(HANDOFF)/$(1)/reference_pins.tsv
+
+# Each handed-off SDC is timed in a session that can source nothing, and the slack through every port must equal
+# that under the project's SDC, which sign-off read, within the tolerance
+$(HANDOFF)/$(1)/sdc_check.txt: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) \
+	$(HANDOFF)/$(1)/$(1)_sim.v $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_fast.spef $(SDC_$(1)) \
+	scripts/sdc_ports.tcl scripts/mode_sdc.py scripts/read_design.tcl
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+	  $(call sdc_ports,$(1),$(mode),$(corner),$(SDC_$(1)),0,project) \
+	  $(call sdc_ports,$(1),$(mode),$(corner),$(HANDOFF)/$(1)/$(1)_$(mode).sdc,1,copy)))
+	python3 scripts/mode_sdc.py compare --tolerance $(SDC_TOLERANCE_PS) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_WORK)/$(1)/ports_$(mode)_$(corner)_project.tsv \
+	  $(HANDOFF_WORK)/$(1)/ports_$(mode)_$(corner)_copy.tsv)) > $$@ 2>&1; status=$$$$?; cat $$@; test $$$$status -eq 0
 
 $(HANDOFF)/$(1)/pin_order.csv: $(HANDOFF_FINAL_$(1))/$(1).def scripts/pin_order.py
 	@mkdir -p $$(@D)
