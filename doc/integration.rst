@@ -37,7 +37,13 @@ layout and its sign-off run.
    * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
      - Sign-off's parasitics of each corner
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - The level's constraints, with the mode set in the first line
+     - The level's constraints, with the mode set in the first line and
+       each clock's reference pin written out, so that they read in any
+       timer
+   * - ``reference_pins.tsv``, ``sdc_check.txt``
+     - The reference pin of each clock and mode, with the mean arrival
+       and the pin's own at both corners, and the check of the copies
+       against the project's constraints
    * - ``pin_order.csv``
      - Every signal pin in order along each edge, with its layer and place
    * - ``signoff_inputs.txt``
@@ -252,7 +258,10 @@ and the NPU and APB budgets hold in the shift mode too.
    * - ``apb_*``
      - ``pclk``
      - Input and output delay 4 ns
-   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - ``scan_en``
+     - ``clk`` and ``pclk``
+     - A quarter of the shift period, 2.5 ns, in shift. Held at 0 in func
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
      - Half the period, 455 ps in func and 5 ns in shift
    * - ``scan_in[16]``, ``scan_out[16]``
@@ -343,8 +352,12 @@ Scan
 ----
 
 The block has the modes ``func`` and ``shift``. In ``shift`` both clocks
-run at 10 ns and ``scan_en`` is 1, and in ``func`` ``scan_en`` is held
-low. Each chain holds one clock. Chains 0 to 15 run on ``clk``, each
+run at 10 ns, and ``scan_en`` is 1 in shift cycles and 0 in the capture
+cycles between them, which run at the same period. The shift constraints
+leave ``scan_en`` free, so its changes are timed at that period into every
+scan flop, clock gate and tile, in setup and hold. In ``func`` it is held
+low. ``scan_en`` has a budget of 2.5 ns against both clocks, a quarter of
+the shift period, because it also gates every scan output. Each chain holds one clock. Chains 0 to 15 run on ``clk``, each
 through two of the tiles' 32 chains and a share of the top's own flops,
 and chain 16 holds the top's flops on ``pclk``. No chain is longer than
 2,000 flops, and none ends on the first stage of a synchronizer, whose two
@@ -488,9 +501,6 @@ Caveats
   row at 9.9 ps (slow ``in_`` setup) against a tolerance of 10 ps.
 * The views cover the func mode. Shift timing at the boundary comes from
   the shift constraints alone.
-* The handed-off constraints read the sign-off command's own file for the
-  mean clock arrival (``at_mean_arrival``). They cannot be read outside
-  that installation as they stand.
 
 Sign-off status
 ---------------

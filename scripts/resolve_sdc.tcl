@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 # rising-edge register outside the macros, midway between early and late, in ps
 set table [open $::env(OUT) w]
 puts $table "mode\tcorner\tclock\tpin\tarrival_ps\tkind"
-foreach clock [lsort [get_name [all_clocks]]] {
+foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
   set words [at_mean_arrival $clock]
   if { [llength $words] != 4 || [lindex $words 2] ne "-reference_pin" } {
     error "clock $clock has no reference pin: the tree must be built"
