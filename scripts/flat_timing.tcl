@@ -33,13 +33,15 @@ if { abs($setup_worst) > 1e20 || abs($hold_worst) > 1e20 } {
 }
 
 # SCAN ENABLE
-# In shift mode scan_en is free, and its paths to the scan flops, the clock gates and the tiles must be timed
+# In shift mode scan_en is free, and its paths to the scan flops, the clock gates and the tiles must be timed. A
+# port held by case analysis starts no path, while its slack property still reads a number.
 if { $mode eq "shift" } {
-  set scan_setup [get_property [get_ports scan_en] slack_max]
-  set scan_hold [get_property [get_ports scan_en] slack_min]
-  if { ![string is double -strict $scan_setup] || ![string is double -strict $scan_hold]
-       || abs($scan_setup) > 1e20 || abs($scan_hold) > 1e20 } {
-    error "scan_en is not timed in mode $mode at corner $corner"
+  foreach {kind delay} {setup max hold min} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1]
+    if { [llength $paths] == 0 } {
+      error "scan_en starts no $kind path in mode $mode at corner $corner"
+    }
+    set scan_$kind [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
   }
   puts [format "scan_en setup worst %.1f, hold worst %.1f" $scan_setup $scan_hold]
 }
