@@ -13,7 +13,7 @@ through the query store, and egress reads the store.
    :width: 600
    :alt: Routed top level, one pair of store macros over each tile
 
-   The routed top of release 1.3 (layout R17), north up: each pair of
+   The routed top of release 1.4 (layout R18), north up: each pair of
    query-store macros stands over its own tile, the ranking macro west of
    them, and the register bands and regions drawn grey.
 
@@ -70,10 +70,10 @@ The model counts 1.35 times the router's wires at x = 230 um, as it
 counted 1.6 times on release 1.2 (the cuts rank alike, Spearman 0.93).
 Its ranking of row bands does not agree with the router's on either of
 the layouts that it was checked on, so the rows are judged on the
-router's own congestion map. The final global route of R17 ends 2 tracks
-over the router's adjusted capacity (75% of each edge's free tracks) on 2
-gcell edges, with no edge holding more wires than its free tracks, and
-detailed routing ends with no violation. Release 1.2's top
+router's own congestion map. The final global route of R18 ends 1 track
+over the router's adjusted capacity (75% of each edge's free tracks), and
+detailed routing ends with no violation. R17 ended 2 over on 2 gcell
+edges, with no edge holding more wires than its free tracks. Release 1.2's top
 ended 4 over (R15) and release 1.1's 2 over (R12); the record gives the
 runs and why the last few tracks move with any change.
 
@@ -169,7 +169,7 @@ west edge are on M4 and pins on the north edge on M5.
      - West edge, along the west strip (y 165.6 to 190.4 um)
      - 259
    * - ``npu_out_*``
-     - West edge, along the hub (y 221.6 to 264.7 um)
+     - West edge, along the hub (y 214.9 to 263.3 um)
      - 268
    * - ``apb_*``, ``pclk``, ``presetn``
      - North edge, west of the ranking macro (x 2.0 to 59.1 um)
@@ -237,7 +237,7 @@ rail that lies wholly under it, at five points 3 um apart along the pad.
 top's sign-off configuration. The aligned outline gives 6 rows and 19
 columns, 60 VDD and 54 VSS pads (release 1.2's wide die: 7 rows and 21
 columns, 77 and 70), 8 to 9% fewer pads per area. The same 27 VDD and 24
-VSS pads stand over the tile row, and the top's drop on R17 is 1.58% on
+VSS pads stand over the tile row, and the top's drop on R18 is 1.58% on
 VDD and 1.59% on VSS.
 
 Clock trunk and balance
@@ -326,8 +326,8 @@ with logic within reach. A second pass adds clusters where logic lies
 within reach but no cluster within four fifths of it. The aligned top's
 grid is 40 x 40 um, since on the 50 um grid only two clusters lay within
 reach of the APB registers between the ranking macro and pair 0, and the
-top's trial change found too few spares there (R16). On R17 47 clusters
-hold 2.30% of the placed cells, and the farthest cell stands 40.0 um from
+top's trial change found too few spares there (R16). On R18 47 clusters
+hold 1.88% of the placed cells, and the farthest cell stands 40.2 um from
 its nearest cluster. No cluster stands on a macro or its
 halo. In the
 tile the 21 clusters fill the middle column and the corners beside the
@@ -351,12 +351,11 @@ Figures
    * - Gaps between the store's pairs
      - 73.2 um
    * - Top cells, placed, with taps and spares
-     - 41,660 once routed and repaired, with 812 spares (R17)
+     - 43,301 once routed and repaired, with 812 spares (R18)
    * - Global route, detailed route
-     - 2 tracks over the adjusted capacity on 2 edges, none over the free
-       tracks; 0 violations (R17)
+     - 1 track over the adjusted capacity; 0 violations (R18)
    * - Clock trunk
      - 4 stages over 327.5 um, branch strip at y 224.9 um (R17); flat
-       insertion 501.0 ps, skew 86.5 ps
+       insertion 494.1 ps, skew 86.9 ps (R18)
    * - Tile cells, placed
      - 23,246 once routed, with taps and 357 spares (T13)

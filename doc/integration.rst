@@ -1,9 +1,8 @@
 Integration notes
 =================
 
-``kriens_attn`` is a hard block in ASAP7 of 487.620 x 348.300 um (release
-1.3; release 1.2's was 529.956 x 378.540 um), clocked on ``clk`` at 1.1 GHz (909 ps) with an
-APB side on ``pclk`` at 10 ns. It holds four copies of the hard tile
+``kriens_attn`` is a hard block in ASAP7 of 487.620 x 348.300 um,
+clocked on ``clk`` at 1.1 GHz (909 ps) with an APB side on ``pclk`` at 10 ns. It holds four copies of the hard tile
 ``head_tile`` and 33 SRAM macros, 24 of 256 words by 128 bits and 9 of
 256 words by 32 bits. It takes one supply, VDD and VSS, from bump pads on
 M9. The ports, the registers and the link protocols are given in the
@@ -71,7 +70,7 @@ parasitics, for every port group at both corners, with a tolerance of
 one signal drives one by one, as sign-off does (``tools/view_settings.tcl``);
 with the router's default, the slow view's APB address setup stood 10.5 ps
 above the routed top's and the check failed (``runs/release_1_2.rst``). In
-release 1.3's release run the largest difference was 1.1 ps (slow,
+release 1.4's release run (S18) the largest difference was 1.2 ps (slow,
 ``npu_out_`` late arrival). The check was seen failing on a view with one
 arc moved by 40 ps, and on a 10.5 ps offset. Each figure below is the
 group's worst figure in the view and in the routed top, in ps (for
@@ -86,32 +85,32 @@ outputs, the latest and earliest arrival from the clock edge):
      - Fast, view / routed
    * - ``apb_`` (``pclk``)
      - setup
-     - 834.9 / 835.2
-     - 400.9 / 400.7
+     - 1069.2 / 1069.1
+     - 503.1 / 503.0
    * - ``apb_`` (``pclk``)
      - hold
-     - 46.0 / 46.1
-     - 45.4 / 45.4
+     - 57.7 / 57.7
+     - 51.2 / 51.2
    * - ``npu_in_``
      - setup
-     - -177.4 / -177.4
-     - -165.3 / -165.4
+     - -164.7 / -164.6
+     - -154.8 / -154.8
    * - ``npu_in_``
      - hold
-     - 349.6 / 349.6
-     - 249.3 / 249.4
+     - 348.9 / 348.9
+     - 253.6 / 253.6
    * - ``npu_out_`` outputs
      - late arrival
-     - 744.5 / 744.0
-     - 447.9 / 447.8
+     - 717.3 / 716.7
+     - 435.0 / 434.8
    * - ``npu_out_`` outputs
      - early arrival
-     - 562.9 / 563.1
-     - 345.7 / 346.0
+     - 538.9 / 539.2
+     - 336.5 / 336.8
    * - ``rst_n``
      - max_delay
-     - 649.3 / 649.2
-     - 527.0 / 526.9
+     - 621.1 / 621.1
+     - 524.1 / 524.0
 
 Placing the block
 -----------------
@@ -119,12 +118,14 @@ Placing the block
 All signal pins stand on two edges. The west edge holds 527 pins on M4,
 the NPU ingress ports and ``rst_n`` along the strip west of the tiles (y
 165.6 to 190.4 um) and the NPU egress ports above them along the hub (y
-221.6 to 264.7 um). The north edge holds 119 pins on M5, the APB ports
+214.9 to 263.3 um). The north edge holds 119 pins on M5, the APB ports
 with ``pclk`` and ``presetn`` west of the store (x 2.0 to 59.1 um), the
 scan ports east of the middle and ``clk`` 2 um from the north-east corner.
-Against release 1.2 the die is smaller, so every pin has moved; the edges
-and layers are the same, and ``doc/pin_order_kriens_attn.csv`` gives each
-pin's place (release 1.3's hand-off copy). The
+Against release 1.3 the groups keep their edges and layers, the egress
+span runs from y 214.9 instead of 221.6 um, and the order inside the groups
+differs, since each pin follows the placement of the logic behind it (540
+of 646 pins moved, by at most 42.3 um). ``doc/pin_order_kriens_attn.csv``
+gives each pin's place (release 1.4's hand-off copy). The
 top routes signals on M2 to M7, and M8 and M9 carry near-solid supply
 meshes over the whole die, so no SoC wiring may cross the block.
 
@@ -133,9 +134,10 @@ Clock
 
 ``clk`` drives a trunk to a central tap, from which balanced branches
 reach the four tile clock pins and the hub, whose sinks are brought level
-with the tiles' sinks and trimmed after detailed routing. The figures are
-those of release 1.2's release run (layouts T13 and R15, sign-off S12).
-``pclk`` has a plain tree from its port. The two
+with the tiles' sinks and trimmed after detailed routing. ``pclk`` has a
+plain tree from its port. The figures are those of release 1.4's release
+run: the flat clock script on layouts T13 and R18 for the first two rows,
+and sign-off S18 for the mean arrivals. The two
 clocks are asynchronous and meet only in two handshakes over two-flop
 synchronizers. The constraints bound every crossing path to one ``clk``
 period. The specification (section "Budgets") allows at most 595 ps of
@@ -149,17 +151,22 @@ levels, timed flat at the slow corner with 5% OCV.
      - ``clk``
      - ``pclk``
    * - Latest arrival at a sink, flat, slow corner, 5% OCV
-     - 487.9 ps (limit 595 ps)
+     - 494.1 ps (limit 595 ps)
      - Not judged
    * - Skew over all sinks, flat, slow corner, 5% OCV
-     - 80.3 ps (limit 100 ps)
+     - 86.9 ps (limit 100 ps)
      - Not judged
    * - Mean arrival at the sinks, slow and fast corners
-     - 449.0 ps (SS), 288.0 ps (FF)
-     - 175.3 ps (SS), 108.2 ps (FF)
+     - 451.0 ps (SS), 292.2 ps (FF)
+     - 190.0 ps (SS), 121.0 ps (FF)
 
 The SoC balances against the mean arrival at the sinks, not against the
-port. When it builds its tree, it treats each clock pin of the block as a
+port. ``pclk``'s 731 sinks arrive in two groups about 120 ps apart, the
+status registers behind their clock gate late and the rest early, so no
+register lies near its mean. The handed-off constraints count the APB
+budgets from ``u_cfg_sync.status_out[54]``, 56.8 ps after the mean at SS
+and 34.9 ps at FF, as sign-off does at SS (``reference_pins.tsv``); for
+``clk`` the reference pin lies within 0.1 ps of the mean. When it builds its tree, it treats each clock pin of the block as a
 sink whose insertion is that mean arrival. The port budgets count from the
 same mean arrival, so the links then keep the budgets of the interface
 note.
@@ -220,16 +227,16 @@ joins from above.
      - Measured, VDD and VSS
    * - Tile, from its M7 pins to its cells
      - 1.0%
-     - 0.80% (5.63 mV) and 0.89% (6.20 mV), release run T17
+     - 0.80% (5.63 mV) and 0.89% (6.20 mV), release run T20
    * - Top, from the feed points to the tile pins and to its own cells
        and macros
      - 2.0%
-     - 1.58% (11.1 mV) and 1.59% (11.1 mV), release run S15
+     - 1.58% (11.1 mV) and 1.59% (11.1 mV), release run S18
    * - Total per rail
      - 3.0%
-     - 2.38% and 2.48%
+     - 2.39% and 2.47%
 
-Release 1.3's outline has 6 rows and 19 columns of pads, 60 on VDD and 54 on VSS (release 1.2's: 7 x 21, 77 and 70); ``signoff/kriens_attn_power_aligned.toml`` lists every feed point. The block draws 296.5 mW on the workload, 219.7 mW of it in the four tiles (54.92 mW each, their macros' 24 mW included) and 42 mW in the top's macros, which is about 424 mA per rail at 0.7 V, 5.5 mA a VDD pad and 6.1 mA a VSS pad. In the top's analysis each tile draws its own run's
+The outline has 6 rows and 19 columns of pads, 60 on VDD and 54 on VSS (release 1.2's: 7 x 21, 77 and 70); ``signoff/kriens_attn_power_aligned.toml`` lists every feed point. The block draws 296.6 mW on the workload, 219.7 mW of it in the four tiles (54.92 mW each, their macros' 24 mW included) and 42 mW in the top's macros, which is about 424 mA per rail at 0.7 V, 5.5 mA a VDD pad and 6.1 mA a VSS pad. In the top's analysis each tile draws its own run's
 power through its pins, and the macros count 5 mW per 256 x 128 and 2 mW
 per 256 x 32 at full rate, an estimate rather than a figure from their
 views.
@@ -274,8 +281,10 @@ and the NPU and APB budgets hold in the shift mode too.
 The NPU and APB budgets are those of the interface note. The tile's ports
 are budgeted from the mean clock arrival at the tile's registers. The
 top-side delay of each port group is timed flat on the final top at the
-slow corner in the func mode, and the margin is the budget less that
-delay. The figures are those of release 1.2's release run (tile T13, top R15).
+slow corner in both modes, and the margin is the budget less that delay.
+The figures are those of release 1.4's release run (tile T13, top R18).
+Both modes give the same figures for every group but ``scan_en``, which
+the func mode holds at 0 and the shift mode times at the shift period.
 
 .. list-table::
    :header-rows: 1
@@ -288,65 +297,70 @@ delay. The figures are those of release 1.2's release run (tile T13, top R15).
    * - ``in_``
      - input
      - 600
-     - 342.2
-     - 257.8
+     - 333.1
+     - 266.9
    * - ``out_ready``
      - input
      - 455
-     - 267.9
-     - 187.1
+     - 289.3
+     - 165.7
    * - ``ctl_``
      - input
      - 500
-     - 284.5
-     - 215.5
+     - 280.3
+     - 219.7
    * - ``live_``
      - input
      - 500
-     - 310.2
-     - 189.8
-   * - ``rst_n``, ``scan_en``
+     - 231.7
+     - 268.3
+   * - ``rst_n``
      - input
      - 455
-     - 384.5
-     - 70.5
+     - 344.6
+     - 110.4
+   * - ``scan_en`` (shift)
+     - input
+     - 6000
+     - 3370.8
+     - 2629.2
    * - ``scan_in``
      - input
      - 600
-     - 384.1
-     - 215.9
+     - 309.4
+     - 290.6
    * - ``qrd_``
      - output
      - 670
-     - 609.0
-     - 61.0
+     - 602.7
+     - 67.3
    * - ``out_``
      - output
      - 650
-     - 514.9
-     - 135.1
+     - 472.1
+     - 177.9
    * - ``ctl_``
      - output
      - 670
-     - 384.9
-     - 285.1
+     - 441.2
+     - 228.8
    * - ``prob_``
      - output
      - 680
-     - 392.4
-     - 287.6
+     - 447.5
+     - 232.5
    * - ``scan_out``
      - output
      - 650
-     - 433.4
-     - 216.6
+     - 328.2
+     - 321.8
 
-``doc/tile_budgets.csv`` holds the same table as the ``tile-budgets`` check
-(``scripts/tile_budgets.tcl``) wrote it in release 1.2's release run, and the
-hand-off copies the table of its own build. Every group meets its budget.
-``qrd_`` keeps the least margin, 61.0 ps, so a tile rebuilt alone must keep
-its side of ``qrd_`` within the 239 ps that the budget leaves it, or the
-top's slack shrinks by the difference.
+``doc/tile_budgets.csv`` holds the table as the ``tile-budgets`` check
+(``scripts/tile_budgets.tcl``) wrote it in release 1.4's release run, with
+a row for each mode, and the hand-off copies the table of its own build.
+Every group meets its budget. ``qrd_`` keeps the least margin, 67.3 ps, so
+a tile rebuilt alone must keep its side of ``qrd_`` within the 239 ps that
+the budget leaves it, or the top's slack shrinks by the difference.
 
 Scan
 ----
@@ -362,9 +376,8 @@ through two of the tiles' 32 chains and a share of the top's own flops,
 and chain 16 holds the top's flops on ``pclk``. No chain is longer than
 2,000 flops, and none ends on the first stage of a synchronizer, whose two
 stages stay together in a chain. With the spare flops in, the final
-chains of release 1.2 hold 1,733 to 1,734 flops on each
-``clk`` chain and 730 on the ``pclk`` chain, and the tile's eight chains
-611 or 612.
+chains of release 1.4 hold 1,733 to 1,734 flops on each ``clk`` chain and
+731 on the ``pclk`` chain, and the tile's eight chains 611 or 612.
 
 The chains are stitched by place in the layout, so the RTL has no chains
 and drives ``scan_out`` low. Every scan flop takes the rising edge, and
@@ -373,18 +386,17 @@ its data once at every flop. Each level's chain order file gives every
 position's instance and inversion. It is written by the layout and is not
 among the handed-off files. Each scan output is ANDed with ``scan_en`` and
 reads 0 outside shift, and the stitching gives each scan input a buffer
-of its own at its port, which timing repair keeps (all 17 in the release 1.2
-layout). The clock gates take ``scan_en`` on their test enable, so they pass
+of its own at its port, which timing repair keeps. The clock gates take ``scan_en`` on their test enable, so they pass
 the clock in shift. The shift test drives both clocks and compares every
 chain of the routed netlists of both levels joined, which passed for all
-17 chains on the release 1.2 layouts (50,133,294 flop states and 30,503
-scan output bits compared).
+17 chains on the release 1.4 layouts in its release run (50,137,304 flop
+states and 30,505 scan output bits compared).
 
 Spare cells and metal-only changes
 ----------------------------------
 
 Both levels carry clusters of LVT spare cells for a late fix in metal and
-vias only: 21 clusters and 357 spares in each tile, 49 clusters and 845
+vias only: 21 clusters and 357 spares in each tile, 47 clusters and 812
 spares at the top (the specification's section "Spare cells and metal-only
 changes" gives the mix and the rules). Every standard cell lies within
 25 um of a complete cluster in the tile and 50 um at the top. Spare flops
@@ -505,17 +517,18 @@ Caveats
 Sign-off status
 ---------------
 
-Release 1.3 (``make signoff`` from a clean clone of commit 8732332) is
-the release: SIGNOFF PASS for the tile and for the top (runs T17 and
-S15), every project check passing, an empty ``signoff/pending``, the
-hand-off views and pin order written with the view checks within 9.9 ps
-(tile) and 1.1 ps (top), and the sign-off command's release bars
-(``--release``, runs T18 and S16) passed at both levels. The tile's GDS is
-release 1.2's; the top is laid out anew in the aligned outline. What
-changes for the SoC against release 1.2: the outline (487.620 x 348.300
-um), every pin's place along the same edges and layers, and the bump
-array (6 x 19, 60 VDD and 54 VSS pads). The top's and the tile's final
-global routes end 2 tracks over the router's adjusted capacity, none over
-the free tracks, and detailed routing ended with no violation
-(``runs/release_1_3.rst``). The figures of this note are those of release
-1.3's release run where they name S15 or T17.
+Release 1.4 (``make signoff`` from a clean clone of commit de9f593) is the
+release: SIGNOFF PASS for the tile and for the top (runs T20 and S18),
+every project check passing, an empty ``signoff/pending``, the hand-off
+views, constraints and pin order written with the view checks within 9.9
+ps (tile) and 1.2 ps (top) and the handed-off constraints within 0.99 ps
+of the project's, and the sign-off command's release bars (``--release``,
+runs T21 and S19) passed at both levels. The tile's GDS is release 1.2's.
+The top is laid out anew in the same outline, with the configuration copy
+mended across ``presetn`` and ``scan_en`` timed in shift mode. What
+changes for the SoC against release 1.3: the places of most pins along the
+same edges (``doc/pin_order.rst``), ``scan_en``'s budget (2.5 ns against
+both clocks in shift), the standalone constraints and the figures above.
+The top's final global route ends 1 track over the router's adjusted
+capacity, and detailed routing ended with no violation
+(``runs/release_1_4.rst``).

@@ -9,14 +9,16 @@ folder from the final layouts of the release run of version 1.0 (``make
 signoff`` from a clean clone of commit 979e188; tile layout T6, top layout
 R10). The release run of version 1.1 (commit 4b2e6bb; layouts T6 and
 R12) wrote both files again byte for byte. The files here are unedited
-copies from the release run of version 1.3 (commit 8732332; layouts T13
-and R17). The tile's file is unchanged since version 1.0. The top's
-die is smaller in version 1.3 (487.620 x 348.300 um), so every top pin
-has moved; the groups keep their edges and layers: ``npu_in_*`` and
-``rst_n`` on the west edge at y 165.6 to 190.4 um, ``npu_out_*`` on the
-west edge at y 221.6 to 264.7 um, the APB group on the north edge at x 2.0
-to 59.1 um, west of the store, the scan ports east of the middle and
-``clk`` 2 um from the north-east corner. ``make handoff`` writes them again from any later final layout.
+copies from the release run of version 1.4 (commit de9f593; layouts T13
+and R18). The tile's file is unchanged since version 1.0. The top's groups
+keep their edges and layers: ``npu_in_*`` and ``rst_n`` on the west edge
+at y 165.6 to 190.4 um, ``npu_out_*`` on the west edge at y 214.9 to
+263.3 um, the APB group on the north edge at x 2.0 to 59.1 um, west of the
+store, the scan ports east of the middle and ``clk`` 2 um from the
+north-east corner. Against version 1.3 (layout R17) the ``npu_out_*`` span
+began at y 221.6 um, and the order inside the groups differs, since each
+pin follows the placement of the logic behind it (540 of 646 pins moved,
+by at most 42.3 um). ``make handoff`` writes them again from any later final layout.
 
 .. list-table::
    :header-rows: 1

@@ -499,7 +499,7 @@ On the aligned die the latest tile clock pin, tile 0's, is about 530 um of
 trunk and branch from the NE corner: 123 um down the east end to the strip
 at y 224.9 um, 207 um west to the central tap, and 196 um to the pin (560
 um on release 1.2's die). The plan below is release 1.2's; the flat clock
-of R17 gives a latest arrival of 501.0 ps and a skew of 86.5 ps.
+of R18 gives a latest arrival of 494.1 ps and a skew of 86.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +589,9 @@ as they were. Each budget below is the top-side delay of its group, measured fla
 slow corner in func mode on the routed top (``tile-budgets`` on the final
 layouts of S4 and T5), rounded up with at least 27 ps of margin where that
 figure exceeded the first budget. The last two columns give the same
-measurement on the layouts of release 1.3 (tile T13, top R17):
+measurement on the layouts of release 1.4 (tile T13, top R18), where
+``scan_en`` is timed in shift mode and has a budget of its own, the top's
+quarter of the shift period plus its tree with margin:
 
 .. list-table::
    :header-rows: 1
@@ -598,74 +600,80 @@ measurement on the layouts of release 1.3 (tile T13, top R17):
      - Direction
      - Top side, S4 (ps)
      - Budget (ps)
-     - Top side, R17 (ps)
-     - Margin, R17 (ps)
+     - Top side, R18 (ps)
+     - Margin, R18 (ps)
    * - ``in_``
      - input
      - 527.0
      - 600
-     - 383.0
-     - 217.0
+     - 333.1
+     - 266.9
    * - ``out_ready``
      - input
      - 310.4
      - 455
-     - 293.7
-     - 161.3
+     - 289.3
+     - 165.7
    * - ``ctl_``
      - input
      - 443.7
      - 500
-     - 298.2
-     - 201.8
+     - 280.3
+     - 219.7
    * - ``live_``
      - input
      - 451.9
      - 500
-     - 258.6
-     - 241.4
-   * - ``rst_n``, ``scan_en``
+     - 231.7
+     - 268.3
+   * - ``rst_n``
      - input
      - 390.3
      - 455
-     - 398.3
-     - 56.7
+     - 344.6
+     - 110.4
+   * - ``scan_en`` (shift)
+     - input
+     - --
+     - 6000
+     - 3370.8
+     - 2629.2
    * - ``scan_in``
      - input
      - 548.7
      - 600
-     - 364.3
-     - 235.7
+     - 309.4
+     - 290.6
    * - ``qrd_``
      - output
      - 640.2
      - 670
-     - 589.1
-     - 80.9
+     - 602.7
+     - 67.3
    * - ``out_``
      - output
      - 601.9
      - 650
-     - 493.3
-     - 156.7
+     - 472.1
+     - 177.9
    * - ``ctl_``
      - output
      - 616.4
      - 670
-     - 448.8
-     - 221.2
+     - 441.2
+     - 228.8
    * - ``prob_``
      - output
      - 653.0
      - 680
-     - 500.5
-     - 179.5
+     - 447.5
+     - 232.5
    * - ``scan_out``
      - output
      - 604.0
      - 650
-     - 388.4
-     - 261.6
+     - 328.2
+     - 321.8
 
 The budgets were first set from the top at global route. On the routed top
 R7 four output groups took more than those first budgets (``ctl_`` 616.4 ps
@@ -682,10 +690,9 @@ budget, ``out_`` 726.7 ps and ``prob_`` 711.7 ps. The router's repairs had
 strung up to 17 small buffers into each of those wires, a few microns
 apart, as a cure against crosstalk that no limit of ours asks for. Without
 that cure (R12, the release 1.1 layout) every group meets its budget, and
-``qrd_`` keeps the least margin. On the aligned top (R17) the ``qrd_`` leg
+``qrd_`` keeps the least margin. On the aligned top (R18) the ``qrd_`` leg
 runs about 320 um east to west from tile 3's pins to bank 0's band, against
-272 um on the wide one, and keeps 80.9 ps; the reset's group ``rst_`` keeps
-the least margin, 56.7 ps.
+272 um on the wide one, and keeps the least margin, 67.3 ps.
 
 I/O environment
 ~~~~~~~~~~~~~~~
@@ -757,7 +764,8 @@ placement:
      - 3,999 wires, 18% of the tracks after the reserve
    * - Final global route, tracks over the router's adjusted capacity
        (75% of the free tracks), and edges with more wires than free tracks
-     - 2 on 2 gcell edges, and none (R17; release 1.2: 4, and none)
+     - 1 (R18; R17: 2 on 2 gcell edges and none over the free tracks;
+       release 1.2: 4, and none)
 
 Release 1.2's top had the same die rule with a 190.1 um hub (529.956 x
 378.540 um). Its store stood back to back in the hub's middle, and runs
@@ -767,7 +775,7 @@ bump grid gives this die 6 rows and 19 columns, 60 VDD and 54 VSS pads, 8
 to 9% fewer per area than on release 1.2's die, so each pad carries 28 to
 30% more of the block's current. The same 27 VDD and 24 VSS pads stand
 over the tile row, which draws most of it, and the top's drop is 1.58% and
-1.59% on R17 (release 1.2: 1.57% and 1.48%).
+1.59% on R18 (release 1.2: 1.57% and 1.48%).
 
 The top's logic fills about a tenth of the hub and strip, and it is placed
 at a density of 0.45 with two free sites beside each cell.
@@ -801,7 +809,7 @@ The bump grid is modelled centred on the die, with the die's height and
 width over the pitch rounded down: 6 rows and 19 columns on the aligned
 die, which gives 60 VDD and 54 VSS pads (7 rows and 21 columns, 77 and 70,
 on release 1.2's). The top's drop was 1.58% on VDD and 1.59% on VSS on
-R17. The top's 2.0% holds at every node of
+R18. The top's 2.0% holds at every node of
 the top, its own cells and macros included. The ranking macro is 8.36 um wide and its supply
 pins are M4 rails, so it gets M5, M6 and M7 straps of its own up to M8.
 

@@ -764,12 +764,46 @@ tiles.
      - 2 over the adjusted capacity, none over the free tracks
      - 0
      - same GDS as R17, view checks within 9.9 ps (tile) and 1.1 ps (top)
+   * - R18, T19, S17
+     - both
+     - 399fcb6 and 7f58183, mended configuration copy, ``scan_en`` free in
+       shift mode
+     - GDS and whole sign-off of both levels, recorded: SIGNOFF PASS; every
+       project check and the hand-off
+     - +55.2 (SS, top), +25.4 (tile)
+     - 0
+     - +7.0 (FF, top), +8.4 (tile)
+     - top 1 over the adjusted capacity; tile as T13
+     - 0
+     - top 6,480 um2, 43,301 placed (7,375 hold buffers); tile same GDS as T13
+   * - T20, T21
+     - head_tile
+     - de9f593, release run from a clean clone (layout T13 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS; T21 with ``--release``
+     - +25.4 (SS)
+     - 0
+     - +8.4 (FF)
+     - 2 over the adjusted capacity, none over the free tracks
+     - 0
+     - same GDS as T13, 26,277 timed endpoints
+   * - S18, S19
+     - kriens_attn
+     - de9f593, release run from a clean clone (layout R18 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS; S19 with ``--release``
+     - +55.2 (SS)
+     - 0
+     - +7.0 (FF)
+     - 1 over the adjusted capacity
+     - 0
+     - same GDS as R18, view checks within 9.9 ps (tile) and 1.2 ps (top),
+       handed-off constraints within 0.99 ps
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4a9ae2b, the last commit that changed
-``rtl/``. The first full pass (runs C2, R1 to R5, S1 and S2) took both
+The RTL was frozen at commit 4a9ae2b. The only change since is the top's
+configuration crossing (commit 778942b), after the bench's run
+``apb_reset_copy`` failed (record "Release 1.4"). The first full pass (runs C2, R1 to R5, S1 and S2) took both
 levels to GDS and sign-off without an RTL change: the top's setup misses
 at placement (run P6) closed once the clock tree and the repairs after it
 stood. A later RTL change needs a reason from a report, a review or a
@@ -818,3 +852,10 @@ Records of the runs that decided something:
 * Release 1.2, release run: T15 and S12 from one ``make signoff`` of a
   clean clone of commit 7a7353a, with every step passing, and T16 and S13,
   the release bars, in the record "Release 1.2".
+* Hub arrangement and release 1.3: R16 with S14, R17, and T17 and S15 from
+  one ``make signoff`` of a clean clone of commit 8732332 with T18 and S16,
+  the release bars, in the records "Hub arrangement" and "Release 1.3".
+* Release 1.4: R18 with T19 and S17, the mended configuration copy,
+  ``scan_en`` in shift mode and the standalone constraints, and T20 and
+  S18 from one ``make signoff`` of a clean clone of commit de9f593 with T21
+  and S19, the release bars, in the record "Release 1.4".

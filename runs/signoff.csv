@@ -5,13 +5,13 @@ head_tile,cell_area_um2,3631.62
 head_tile,core_area_um2,17503.3
 head_tile,die_area_um2,18114.8
 head_tile,excepted_endpoints,0
-head_tile,exceptions,2
+head_tile,exceptions,1
 head_tile,hold_slack_ns,0.008442
 head_tile,period_ns,0.909
 head_tile,power_mw,54.9177
 head_tile,setup_slack_ns,0.025413
 head_tile,synth_cells,19447
-head_tile,timed_endpoints,21368
+head_tile,timed_endpoints,26277
 head_tile,wire_length_um,176090
 head_tile-eco-head_tile_age,bench_bank_latency_cycles,6
 head_tile-eco-head_tile_age,bench_layer_cycles,88764
@@ -43,19 +43,19 @@ head_tile-eco-head_tile_trial,timed_endpoints,21370
 head_tile-eco-head_tile_trial,wire_length_um,176764
 kriens_attn,bench_bank_latency_cycles,6
 kriens_attn,bench_layer_cycles,88764
-kriens_attn,cell_area_um2,6242.41
+kriens_attn,cell_area_um2,6480.37
 kriens_attn,core_area_um2,168037
 kriens_attn,die_area_um2,169838
-kriens_attn,excepted_endpoints,1586
-kriens_attn,exceptions,12
-kriens_attn,hold_slack_ns,0.006563
+kriens_attn,excepted_endpoints,19492
+kriens_attn,exceptions,11
+kriens_attn,hold_slack_ns,0.006977
 kriens_attn,max_delays_ns,10.909
 kriens_attn,period_ns,0.909
-kriens_attn,power_mw,296.511
-kriens_attn,setup_slack_ns,0.08862
-kriens_attn,synth_cells,24640
-kriens_attn,timed_endpoints,41011
-kriens_attn,wire_length_um,1.04378e+06
+kriens_attn,power_mw,296.615
+kriens_attn,setup_slack_ns,0.055156
+kriens_attn,synth_cells,24629
+kriens_attn,timed_endpoints,49947
+kriens_attn,wire_length_um,1.06347e+06
 kriens_attn-eco-kriens_attn_trial,bench_bank_latency_cycles,6
 kriens_attn-eco-kriens_attn_trial,bench_layer_cycles,88764
 kriens_attn-eco-kriens_attn_trial,cell_area_um2,6243.13

@@ -230,3 +230,49 @@ Release 1.1 rebuilt the same tile layout T6 byte for byte from commit
 28 checks, with the figures of T7 (setup +25.9 ps, hold +8.2 ps, drop
 0.80% and 0.69%, 54.86 mW). ``--release`` on the same build passed its 29
 checks in 800 s.
+
+Release 1.4 bars (T21)
+----------------------
+
+The tile of release 1.4 (layout T13 rebuilt, commit de9f593) with
+``--release``, from the release run's clean clone, 836 s on 8 threads. With
+``scan_en`` free in shift mode it times 26,277 endpoints, against 21,368
+in release 1.3:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 16 s
+   PASS  grid         7 of 7 items passed, 25 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  structure    6 of 6 items passed, 33 s
+   PASS  design       14 of 14 items passed, 56 s
+   PASS  equiv        6 of 6 items passed, 75 s
+   PASS  parasitics   3 of 3 items passed, 86 s
+   PASS  electrical   13 of 13 items passed, 86 s
+   PASS  slack        36 of 36 items passed, 88 s
+   PASS  corners      11 of 11 items passed, 94 s
+   PASS  lvs          7 of 7 items passed, 117 s
+   PASS  crossings    4 of 4 items passed, 185 s
+   PASS  routing      5 of 5 items passed, 216 s
+   PASS  bench        14 of 14 items passed, 342 s
+   PASS  macros       11 of 11 items passed, 376 s
+   PASS  coverage     3 of 3 items passed, 429 s
+   PASS  exceptions   3 of 3 items passed, 430 s
+   PASS  constrained  19 of 19 items passed, 430 s
+   PASS  clocks       10 of 10 items passed, 430 s
+   PASS  sdc          20 of 20 items passed, 431 s
+   PASS  power        3 of 3 items passed, 487 s
+   PASS  gatesim      22 of 22 items passed, 497 s
+   PASS  drc          3 of 3 items passed, 525 s
+   PASS  ir           2 of 2 items passed, 528 s
+   PASS  mutants      2 of 2 items passed, 580 s
+   PASS  rtl          7 of 7 items passed, 836 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS head_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

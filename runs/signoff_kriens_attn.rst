@@ -260,3 +260,49 @@ the release run's clean clone, 2,056 s on 8 threads:
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS kriens_attn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.4 bars (S19)
+----------------------
+
+The top of release 1.4 (layout R18, commit de9f593) with ``--release``,
+from the release run's clean clone, 2,487 s on 8 threads, beside the release
+run's last checks and hand-off. The bench has twelve runs, and the shift
+mode times ``scan_en``:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 51 s
+   PASS  placement    4 of 4 items passed, 61 s
+   PASS  design       14 of 14 items passed, 84 s
+   PASS  grid         7 of 7 items passed, 160 s
+   PASS  equiv        6 of 6 items passed, 275 s
+   PASS  crossings    10 of 10 items passed, 303 s
+   PASS  electrical   13 of 13 items passed, 335 s
+   PASS  parasitics   3 of 3 items passed, 337 s
+   PASS  slack        36 of 36 items passed, 339 s
+   PASS  corners      11 of 11 items passed, 339 s
+   PASS  coverage     3 of 3 items passed, 411 s
+   PASS  bench        16 of 16 items passed, 474 s
+   PASS  macros       15 of 15 items passed, 498 s
+   PASS  gatesim      24 of 24 items passed, 509 s
+   PASS  rtl          7 of 7 items passed, 534 s
+   PASS  power        4 of 4 items passed, 570 s
+   PASS  clocks       16 of 16 items passed, 670 s
+   PASS  exceptions   3 of 3 items passed, 670 s
+   PASS  constrained  19 of 19 items passed, 670 s
+   PASS  sdc          21 of 21 items passed, 670 s
+   PASS  lvs          7 of 7 items passed, 676 s
+   PASS  ir           2 of 2 items passed, 1017 s
+   PASS  routing      5 of 5 items passed, 1121 s
+   PASS  mutants      2 of 2 items passed, 1471 s
+   PASS  drc          3 of 3 items passed, 2487 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kriens_attn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
