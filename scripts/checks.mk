@@ -76,14 +76,23 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(FLAT_INPUTS)
 	@$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
 
 # CLOCK BUDGETS
-# Flat, over both levels with 5% on-chip variation. The tile alone is judged on its nominal arrivals.
+# Flat, over both levels with 5% on-chip variation, for each clock of the block with the same limits. The tile
+# alone is judged on its nominal arrivals.
+FLAT_CLOCKS := clk pclk
+
+define clock_flat
+$(call flat_design,slow) SDC=$(SDC_kriens_attn) SIGNOFF_MODE=func CLOCK=$(1) OCV=0.05 \
+MAX_INSERTION=595 MAX_SKEW=100 \
+$(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_budget.tcl > $(CHECKS)/clock/flat_$(1).log 2>&1; \
+status=$$?; sed -n '/^clock $(1) /,$$p' $(CHECKS)/clock/flat_$(1).log | grep . || tail -20 $(CHECKS)/clock/flat_$(1).log; \
+test $$status -eq 0
+endef
+
 clock-flat: $(FLAT_INPUTS) scripts/clock_budget.tcl
 	@mkdir -p $(CHECKS)/clock
-	$(call flat_design,slow) SDC=$(SDC_kriens_attn) SIGNOFF_MODE=func CLOCK=clk OCV=0.05 \
-	MAX_INSERTION=595 MAX_SKEW=100 \
-	$(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_budget.tcl > $(CHECKS)/clock/flat.log 2>&1; \
-	status=$$?; sed -n '/^clock clk /,$$p' $(CHECKS)/clock/flat.log | grep . || tail -20 $(CHECKS)/clock/flat.log; \
-	test $$status -eq 0
+	@failed=0; \
+	$(foreach clock,$(FLAT_CLOCKS),{ $(call clock_flat,$(clock)); } || failed=1;) \
+	test $$failed -eq 0
 
 clock-tile: $(call check_inputs,head_tile) scripts/clock_budget.tcl scripts/read_design.tcl
 	@mkdir -p $(CHECKS)/clock
