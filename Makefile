@@ -85,12 +85,13 @@ ROUTE_INPUTS_head_tile := flow/head_tile/detail_route_end.tcl flow/head_tile/clo
 FINAL_INPUTS_head_tile := flow/common/report_final.tcl flow/common/image.tcl scripts/gds_stamp.py
 
 CTS_INPUTS_kriens_attn   := flow/kriens_attn/clock_trunk.tcl flow/kriens_attn/clock_balance.tcl \
-                            flow/kriens_attn/clock_branches.tcl flow/common/cts_repair.tcl \
+                            flow/kriens_attn/clock_branches.tcl flow/kriens_attn/pclk_gates.tcl flow/common/cts_repair.tcl \
                             flow/common/report_timing.tcl
 GRT_INPUTS_kriens_attn   := flow/common/report_timing.tcl flow/kriens_attn/global_route_final.tcl \
                             flow/kriens_attn/clock_rebalance.tcl flow/kriens_attn/clock_branches.tcl
 ROUTE_INPUTS_kriens_attn := flow/kriens_attn/detail_route_end.tcl flow/kriens_attn/clock_trim.tcl flow/common/clock_trim.tcl \
-                            flow/kriens_attn/clock_branches.tcl tools/route_repair.tcl flow/common/report_timing.tcl
+                            flow/kriens_attn/clock_branches.tcl flow/kriens_attn/pclk_gates.tcl tools/route_repair.tcl \
+                            flow/common/report_timing.tcl
 FINAL_INPUTS_kriens_attn := flow/common/report_final.tcl flow/common/image.tcl scripts/gds_stamp.py \
                             $(BUILD)/head_tile/final/head_tile.gds
 

@@ -44,3 +44,7 @@ foreach root $::hub_roots offset $offsets was $before sinks $::hub_sinks {
   puts [format "  %-48s %5d sinks  early by %6.1f ps, was %6.1f" [$root getName] [llength $sinks] $offset $was]
 }
 balance_keep 1
+
+# pclk's gated and free registers, for the log
+source [file join [file dirname [info script]] pclk_gates.tcl]
+pclk_report "on extracted wires"

@@ -122,8 +122,9 @@ export SKIP_REPORT_METRICS    = 1
 # each quarter of the hub (clock_trunk.tcl). The tree builder then builds the
 # trees below the hub taps, below each clock gate and for pclk. The hub's
 # sinks are then brought level with the tiles' sinks by delay buffers
-# (clock_balance.tcl), the constraints are read again with the tree in place,
-# and timing is repaired. SLVT buffers make the tree about a third faster
+# (clock_balance.tcl), pclk's clock gates are moved up to its root and
+# brought level with its other registers (pclk_gates.tcl), the constraints
+# are read again with the tree in place, and timing is repaired. SLVT buffers make the tree about a third faster
 # than RVT ones.
 export PRE_CTS_TCL             = $(DESIGN_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_SL
