@@ -13,7 +13,7 @@ through the query store, and egress reads the store.
    :width: 600
    :alt: Routed top level, one pair of store macros over each tile
 
-   The routed top of release 1.4 (layout R18), north up: each pair of
+   The routed top of release 1.5 (layout R19), north up: each pair of
    query-store macros stands over its own tile, the ranking macro west of
    them, and the register bands and regions drawn grey.
 
@@ -70,9 +70,10 @@ The model counts 1.35 times the router's wires at x = 230 um, as it
 counted 1.6 times on release 1.2 (the cuts rank alike, Spearman 0.93).
 Its ranking of row bands does not agree with the router's on either of
 the layouts that it was checked on, so the rows are judged on the
-router's own congestion map. The final global route of R18 ends 1 track
-over the router's adjusted capacity (75% of each edge's free tracks), and
-detailed routing ends with no violation. R17 ended 2 over on 2 gcell
+router's own congestion map. The final global route of R19 ends with 5
+gcells one track over the router's adjusted capacity (75% of each edge's
+free tracks), all in the egress area's horizontal band, and detailed
+routing ends with no violation. R18 ended 1 over, and R17 2 over on 2 gcell
 edges, with no edge holding more wires than its free tracks. Release 1.2's top
 ended 4 over (R15) and release 1.1's 2 over (R12); the record gives the
 runs and why the last few tracks move with any change.
@@ -237,7 +238,7 @@ rail that lies wholly under it, at five points 3 um apart along the pad.
 top's sign-off configuration. The aligned outline gives 6 rows and 19
 columns, 60 VDD and 54 VSS pads (release 1.2's wide die: 7 rows and 21
 columns, 77 and 70), 8 to 9% fewer pads per area. The same 27 VDD and 24
-VSS pads stand over the tile row, and the top's drop on R18 is 1.58% on
+VSS pads stand over the tile row, and the top's drop on R19 is 1.58% on
 VDD and 1.59% on VSS.
 
 Clock trunk and balance
@@ -261,7 +262,7 @@ tap, balanced branches run along the strip.
 
 Trunk and branch nets run on M6 and M7 with double width and spacing. The
 tree builder then builds the trees below the quarter taps, the gate
-branches and each clock gate, and the whole ``pclk`` tree.
+branches and each clock gate, and the ``pclk`` tree below its root buffer.
 
 ``clock_balance.tcl`` then brings the hub level with the tiles' sinks,
 whose mean arrival is that at the tile clock pins plus the tile's own mean
@@ -293,6 +294,19 @@ within 3 ps of the tile sinks' mean. The tile pin buffers are trimmed to
 the latest pin the same way. No wire changes, and timing is repaired
 afterwards. The tile trims its own clock gates' branches to its registers'
 mean in the same way.
+
+``pclk`` has no trunk. Its port at the north edge drives one root buffer,
+and the tree builder builds the rest. The two clock gates of the APB side
+(``u_cfg_sync.u_gate_hold`` for the configuration's holding flops and
+``u_cfg_sync.u_gate_status`` for the status copy) would hang on leaves of
+that tree, and their 383 registers would then come a whole tree's depth
+after the 348 others. Once the tree is built, ``pclk_gates.tcl`` moves each
+gate's clock input up to the net that the root buffer drives and delays
+whichever side then comes first by delay buffers ahead of its roots, until
+the means of the gated and the free registers are within 5 ps on placement
+estimates. On R19 the free side took three delay buffers, and on the
+extracted wires the gated registers came at 198.7 ps and the free ones at
+202.9 ps.
 
 Tile
 ----
@@ -326,8 +340,8 @@ with logic within reach. A second pass adds clusters where logic lies
 within reach but no cluster within four fifths of it. The aligned top's
 grid is 40 x 40 um, since on the 50 um grid only two clusters lay within
 reach of the APB registers between the ranking macro and pair 0, and the
-top's trial change found too few spares there (R16). On R18 47 clusters
-hold 1.88% of the placed cells, and the farthest cell stands 40.2 um from
+top's trial change found too few spares there (R16). On R19 47 clusters
+hold 1.97% of the placed cells, and the farthest cell stands 40.2 um from
 its nearest cluster. No cluster stands on a macro or its
 halo. In the
 tile the 21 clusters fill the middle column and the corners beside the
@@ -351,11 +365,15 @@ Figures
    * - Gaps between the store's pairs
      - 73.2 um
    * - Top cells, placed, with taps and spares
-     - 43,301 once routed and repaired, with 812 spares (R18)
+     - 41,233 once routed and repaired, with 812 spares (R19)
    * - Global route, detailed route
-     - 1 track over the adjusted capacity; 0 violations (R18)
+     - 5 gcells one track over the adjusted capacity; 0 violations (R19)
    * - Clock trunk
      - 4 stages over 327.5 um, branch strip at y 224.9 um (R17); flat
-       insertion 494.1 ps, skew 86.9 ps (R18)
+       insertion 498.5 ps, skew 86.9 ps (R19)
+   * - ``pclk`` tree
+     - root buffer at the port, both clock gates on its net, 3 delay
+       buffers ahead of the free side; flat insertion 217.5 ps, skew
+       43.9 ps (R19)
    * - Tile cells, placed
      - 23,246 once routed, with taps and 357 spares (T13)

@@ -70,7 +70,7 @@ parasitics, for every port group at both corners, with a tolerance of
 one signal drives one by one, as sign-off does (``tools/view_settings.tcl``);
 with the router's default, the slow view's APB address setup stood 10.5 ps
 above the routed top's and the check failed (``runs/release_1_2.rst``). In
-release 1.4's release run (S18) the largest difference was 1.2 ps (slow,
+release 1.5's release run (S20) the largest difference was 1.2 ps (slow,
 ``npu_out_`` late arrival). The check was seen failing on a view with one
 arc moved by 40 ps, and on a 10.5 ps offset. Each figure below is the
 group's worst figure in the view and in the routed top, in ps (for
@@ -85,32 +85,32 @@ outputs, the latest and earliest arrival from the clock edge):
      - Fast, view / routed
    * - ``apb_`` (``pclk``)
      - setup
-     - 1069.2 / 1069.1
-     - 503.1 / 503.0
+     - 993.5 / 993.5
+     - 454.4 / 454.1
    * - ``apb_`` (``pclk``)
      - hold
-     - 57.7 / 57.7
-     - 51.2 / 51.2
+     - 125.1 / 125.0
+     - 93.6 / 93.6
    * - ``npu_in_``
      - setup
-     - -164.7 / -164.6
-     - -154.8 / -154.8
+     - -156.5 / -156.5
+     - -153.4 / -153.4
    * - ``npu_in_``
      - hold
-     - 348.9 / 348.9
-     - 253.6 / 253.6
+     - 336.0 / 335.9
+     - 243.2 / 243.3
    * - ``npu_out_`` outputs
      - late arrival
-     - 717.3 / 716.7
-     - 435.0 / 434.8
+     - 732.5 / 731.9
+     - 441.5 / 441.2
    * - ``npu_out_`` outputs
      - early arrival
-     - 538.9 / 539.2
-     - 336.5 / 336.8
+     - 543.5 / 543.5
+     - 338.0 / 338.2
    * - ``rst_n``
      - max_delay
-     - 621.1 / 621.1
-     - 524.1 / 524.0
+     - 632.5 / 632.6
+     - 524.0 / 523.9
 
 Placing the block
 -----------------
@@ -121,12 +121,9 @@ the NPU ingress ports and ``rst_n`` along the strip west of the tiles (y
 214.9 to 263.3 um). The north edge holds 119 pins on M5, the APB ports
 with ``pclk`` and ``presetn`` west of the store (x 2.0 to 59.1 um), the
 scan ports east of the middle and ``clk`` 2 um from the north-east corner.
-Against release 1.3 the groups keep their edges and layers, the egress
-span runs from y 214.9 instead of 221.6 um, and the order inside the groups
-differs, since each pin follows the placement of the logic behind it (540
-of 646 pins moved, by at most 42.3 um). ``doc/pin_order_kriens_attn.csv``
-gives each pin's place (release 1.4's hand-off copy). The
-top routes signals on M2 to M7, and M8 and M9 carry near-solid supply
+Each pin follows the placement of the logic behind it, and
+``doc/pin_order_kriens_attn.csv`` gives each pin's place (release 1.5's
+hand-off copy, the same as release 1.4's). The top routes signals on M2 to M7, and M8 and M9 carry near-solid supply
 meshes over the whole die, so no SoC wiring may cross the block.
 
 Clock
@@ -134,13 +131,15 @@ Clock
 
 ``clk`` drives a trunk to a central tap, from which balanced branches
 reach the four tile clock pins and the hub, whose sinks are brought level
-with the tiles' sinks and trimmed after detailed routing. ``pclk`` has a
-plain tree from its port. The figures are those of release 1.4's release
-run: the flat clock script on layouts T13 and R18 for the first two rows,
-and sign-off S18 for the mean arrivals. The two
-clocks are asynchronous and meet only in two handshakes over two-flop
-synchronizers. The constraints bound every crossing path to one ``clk``
-period. The specification (section "Budgets") allows at most 595 ps of
+with the tiles' sinks and trimmed after detailed routing. ``pclk`` drives
+one root buffer at its port and a tree below it, and its two clock gates
+take their clock from the root buffer's net, with their registers brought
+level with the others. The figures are those of release 1.5's release
+run: the flat clock script on layouts T13 and R19 for the first two rows,
+and sign-off S20 for the mean arrivals. The two clocks are asynchronous
+and meet only in two handshakes over two-flop synchronizers. The
+constraints bound every crossing path to one ``clk`` period. The
+specification (section "Budgets") allows each clock at most 595 ps of
 insertion and 100 ps of skew over every flop and macro clock pin of both
 levels, timed flat at the slow corner with 5% OCV.
 
@@ -151,23 +150,22 @@ levels, timed flat at the slow corner with 5% OCV.
      - ``clk``
      - ``pclk``
    * - Latest arrival at a sink, flat, slow corner, 5% OCV
-     - 494.1 ps (limit 595 ps)
-     - Not judged
+     - 498.5 ps (limit 595 ps)
+     - 217.5 ps (limit 595 ps)
    * - Skew over all sinks, flat, slow corner, 5% OCV
      - 86.9 ps (limit 100 ps)
-     - Not judged
+     - 43.9 ps (limit 100 ps)
    * - Mean arrival at the sinks, slow and fast corners
-     - 451.0 ps (SS), 292.2 ps (FF)
-     - 190.0 ps (SS), 121.0 ps (FF)
+     - 454.4 ps (SS), 293.6 ps (FF)
+     - 196.1 ps (SS), 124.6 ps (FF)
 
 The SoC balances against the mean arrival at the sinks, not against the
-port. ``pclk``'s 731 sinks arrive in two groups about 120 ps apart, the
-status registers behind their clock gate late and the rest early, so no
-register lies near its mean. The handed-off constraints count the APB
-budgets from ``u_cfg_sync.status_out[54]``, 56.8 ps after the mean at SS
-and 34.9 ps at FF, as sign-off does at SS (``reference_pins.tsv``); for
-``clk`` the reference pin lies within 0.1 ps of the mean. When it builds its tree, it treats each clock pin of the block as a
-sink whose insertion is that mean arrival. The port budgets count from the
+port. The handed-off constraints count the port budgets from the register
+nearest that mean at both corners (``reference_pins.tsv``): for ``clk``
+``u_store.g_bank[1].u_bank.read_data[55]``, within 0.2 ps of the mean, and
+for ``pclk`` the spare flop ``spare_030_flop_pclk``, within 0.5 ps. When
+the SoC builds its tree, it treats each clock pin of the block as a sink
+whose insertion is that mean arrival. The port budgets count from the
 same mean arrival, so the links then keep the budgets of the interface
 note.
 
@@ -227,11 +225,11 @@ joins from above.
      - Measured, VDD and VSS
    * - Tile, from its M7 pins to its cells
      - 1.0%
-     - 0.80% (5.63 mV) and 0.89% (6.20 mV), release run T20
+     - 0.80% (5.63 mV) and 0.89% (6.20 mV), release run T22
    * - Top, from the feed points to the tile pins and to its own cells
        and macros
      - 2.0%
-     - 1.58% (11.1 mV) and 1.59% (11.1 mV), release run S18
+     - 1.58% (11.1 mV) and 1.59% (11.1 mV), release run S20
    * - Total per rail
      - 3.0%
      - 2.39% and 2.47%
@@ -282,7 +280,7 @@ The NPU and APB budgets are those of the interface note. The tile's ports
 are budgeted from the mean clock arrival at the tile's registers. The
 top-side delay of each port group is timed flat on the final top at the
 slow corner in both modes, and the margin is the budget less that delay.
-The figures are those of release 1.4's release run (tile T13, top R18).
+The figures are those of release 1.5's release run (tile T13, top R19).
 Both modes give the same figures for every group but ``scan_en``, which
 the func mode holds at 0 and the shift mode times at the shift period.
 
@@ -297,68 +295,68 @@ the func mode holds at 0 and the shift mode times at the shift period.
    * - ``in_``
      - input
      - 600
-     - 333.1
-     - 266.9
+     - 331.7
+     - 268.3
    * - ``out_ready``
      - input
      - 455
-     - 289.3
-     - 165.7
+     - 276.5
+     - 178.5
    * - ``ctl_``
      - input
      - 500
-     - 280.3
-     - 219.7
+     - 297.3
+     - 202.7
    * - ``live_``
      - input
      - 500
-     - 231.7
-     - 268.3
+     - 223.4
+     - 276.6
    * - ``rst_n``
      - input
      - 455
-     - 344.6
-     - 110.4
+     - 322.5
+     - 132.5
    * - ``scan_en`` (shift)
      - input
      - 6000
-     - 3370.8
-     - 2629.2
+     - 3376.5
+     - 2623.5
    * - ``scan_in``
      - input
      - 600
-     - 309.4
-     - 290.6
+     - 304.9
+     - 295.1
    * - ``qrd_``
      - output
      - 670
-     - 602.7
-     - 67.3
+     - 623.6
+     - 46.4
    * - ``out_``
      - output
      - 650
-     - 472.1
-     - 177.9
+     - 498.8
+     - 151.2
    * - ``ctl_``
      - output
      - 670
-     - 441.2
-     - 228.8
+     - 450.9
+     - 219.1
    * - ``prob_``
      - output
      - 680
-     - 447.5
-     - 232.5
+     - 455.5
+     - 224.5
    * - ``scan_out``
      - output
      - 650
-     - 328.2
-     - 321.8
+     - 327.8
+     - 322.2
 
 ``doc/tile_budgets.csv`` holds the table as the ``tile-budgets`` check
-(``scripts/tile_budgets.tcl``) wrote it in release 1.4's release run, with
+(``scripts/tile_budgets.tcl``) wrote it in release 1.5's release run, with
 a row for each mode, and the hand-off copies the table of its own build.
-Every group meets its budget. ``qrd_`` keeps the least margin, 67.3 ps, so
+Every group meets its budget. ``qrd_`` keeps the least margin, 46.4 ps, so
 a tile rebuilt alone must keep its side of ``qrd_`` within the 239 ps that
 the budget leaves it, or the top's slack shrinks by the difference.
 
@@ -376,7 +374,7 @@ through two of the tiles' 32 chains and a share of the top's own flops,
 and chain 16 holds the top's flops on ``pclk``. No chain is longer than
 2,000 flops, and none ends on the first stage of a synchronizer, whose two
 stages stay together in a chain. With the spare flops in, the final
-chains of release 1.4 hold 1,733 to 1,734 flops on each ``clk`` chain and
+chains of release 1.5 hold 1,733 to 1,734 flops on each ``clk`` chain and
 731 on the ``pclk`` chain, and the tile's eight chains 611 or 612.
 
 The chains are stitched by place in the layout, so the RTL has no chains
@@ -389,7 +387,7 @@ reads 0 outside shift, and the stitching gives each scan input a buffer
 of its own at its port, which timing repair keeps. The clock gates take ``scan_en`` on their test enable, so they pass
 the clock in shift. The shift test drives both clocks and compares every
 chain of the routed netlists of both levels joined, which passed for all
-17 chains on the release 1.4 layouts in its release run (50,137,304 flop
+17 chains on the release 1.5 layouts in its release run (50,137,304 flop
 states and 30,505 scan output bits compared).
 
 Spare cells and metal-only changes
@@ -517,18 +515,19 @@ Caveats
 Sign-off status
 ---------------
 
-Release 1.4 (``make signoff`` from a clean clone of commit de9f593) is the
-release: SIGNOFF PASS for the tile and for the top (runs T20 and S18),
-every project check passing, an empty ``signoff/pending``, the hand-off
-views, constraints and pin order written with the view checks within 9.9
-ps (tile) and 1.2 ps (top) and the handed-off constraints within 0.99 ps
-of the project's, and the sign-off command's release bars (``--release``,
-runs T21 and S19) passed at both levels. The tile's GDS is release 1.2's.
-The top is laid out anew in the same outline, with the configuration copy
-mended across ``presetn`` and ``scan_en`` timed in shift mode. What
-changes for the SoC against release 1.3: the places of most pins along the
-same edges (``doc/pin_order.rst``), ``scan_en``'s budget (2.5 ns against
-both clocks in shift), the standalone constraints and the figures above.
-The top's final global route ends 1 track over the router's adjusted
-capacity, and detailed routing ended with no violation
-(``runs/release_1_4.rst``).
+Release 1.5 (``make signoff`` from a clean clone of commit 02ad03f) is the
+release: SIGNOFF PASS for the tile and for the top (runs T22 and S20),
+every project check passing with both clocks judged by the flat clock
+script, an empty ``signoff/pending``, the hand-off views, constraints and
+pin order written with the view checks within 9.9 ps (tile) and 1.2 ps
+(top) and the handed-off constraints within 0.97 ps of the project's, and
+the sign-off command's release bars (``--release``, runs T23 and S21)
+passed at both levels. The tile's GDS is release 1.2's. The top is laid
+out anew in the same outline with ``pclk``'s clock gates at the root of
+its tree. What changes for the SoC against release 1.4: ``pclk``'s mean
+arrival (196.1 ps at SS, 6.1 ps later) and its reference pin, the APB
+pins' figures in the views (slow setup 993.5 ps, 75.7 ps less, and hold
+125.1 ps, 67.4 ps more), and the other figures above. The pins keep their
+places. The top's final global route ends with 5 gcells one track over
+the router's adjusted capacity, and detailed routing ended with no
+violation (``runs/release_1_5.rst``).

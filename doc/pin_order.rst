@@ -10,7 +10,9 @@ signoff`` from a clean clone of commit 979e188; tile layout T6, top layout
 R10). The release run of version 1.1 (commit 4b2e6bb; layouts T6 and
 R12) wrote both files again byte for byte. The files here are unedited
 copies from the release run of version 1.4 (commit de9f593; layouts T13
-and R18). The tile's file is unchanged since version 1.0. The top's groups
+and R18), and the release run of version 1.5 (commit 02ad03f; layouts
+T13 and R19) wrote both again byte for byte. The tile's file is unchanged
+since version 1.0. The top's groups
 keep their edges and layers: ``npu_in_*`` and ``rst_n`` on the west edge
 at y 165.6 to 190.4 um, ``npu_out_*`` on the west edge at y 214.9 to
 263.3 um, the APB group on the north edge at x 2.0 to 59.1 um, west of the

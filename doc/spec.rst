@@ -499,7 +499,8 @@ On the aligned die the latest tile clock pin, tile 0's, is about 530 um of
 trunk and branch from the NE corner: 123 um down the east end to the strip
 at y 224.9 um, 207 um west to the central tap, and 196 um to the pin (560
 um on release 1.2's die). The plan below is release 1.2's; the flat clock
-of R18 gives a latest arrival of 494.1 ps and a skew of 86.9 ps.
+of R19 gives ``clk`` a latest arrival of 498.5 ps and a skew of 86.9 ps,
+and ``pclk`` 217.5 ps and 43.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -557,6 +558,14 @@ so no wire changes. A clock gate hangs on a branch of its own from the
 central tap, not on a quarter's tree, since its registers would otherwise
 come a whole tree's depth late.
 
+``pclk`` is held to the same limits over its 731 registers. Its tree grows
+from one root buffer at the port, and its two clock gates would hang on
+its leaves and put their 383 registers a whole tree's depth after the
+others. Each gate therefore takes its clock from the net of the tree's
+root buffer, and the side that comes first waits by delay buffers, so that
+the means of the gated and the free registers are within 5 ps on placement
+estimates.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
@@ -589,7 +598,7 @@ as they were. Each budget below is the top-side delay of its group, measured fla
 slow corner in func mode on the routed top (``tile-budgets`` on the final
 layouts of S4 and T5), rounded up with at least 27 ps of margin where that
 figure exceeded the first budget. The last two columns give the same
-measurement on the layouts of release 1.4 (tile T13, top R18), where
+measurement on the layouts of release 1.5 (tile T13, top R19), where
 ``scan_en`` is timed in shift mode and has a budget of its own, the top's
 quarter of the shift period plus its tree with margin:
 
@@ -600,80 +609,80 @@ quarter of the shift period plus its tree with margin:
      - Direction
      - Top side, S4 (ps)
      - Budget (ps)
-     - Top side, R18 (ps)
-     - Margin, R18 (ps)
+     - Top side, R19 (ps)
+     - Margin, R19 (ps)
    * - ``in_``
      - input
      - 527.0
      - 600
-     - 333.1
-     - 266.9
+     - 331.7
+     - 268.3
    * - ``out_ready``
      - input
      - 310.4
      - 455
-     - 289.3
-     - 165.7
+     - 276.5
+     - 178.5
    * - ``ctl_``
      - input
      - 443.7
      - 500
-     - 280.3
-     - 219.7
+     - 297.3
+     - 202.7
    * - ``live_``
      - input
      - 451.9
      - 500
-     - 231.7
-     - 268.3
+     - 223.4
+     - 276.6
    * - ``rst_n``
      - input
      - 390.3
      - 455
-     - 344.6
-     - 110.4
+     - 322.5
+     - 132.5
    * - ``scan_en`` (shift)
      - input
      - --
      - 6000
-     - 3370.8
-     - 2629.2
+     - 3376.5
+     - 2623.5
    * - ``scan_in``
      - input
      - 548.7
      - 600
-     - 309.4
-     - 290.6
+     - 304.9
+     - 295.1
    * - ``qrd_``
      - output
      - 640.2
      - 670
-     - 602.7
-     - 67.3
+     - 623.6
+     - 46.4
    * - ``out_``
      - output
      - 601.9
      - 650
-     - 472.1
-     - 177.9
+     - 498.8
+     - 151.2
    * - ``ctl_``
      - output
      - 616.4
      - 670
-     - 441.2
-     - 228.8
+     - 450.9
+     - 219.1
    * - ``prob_``
      - output
      - 653.0
      - 680
-     - 447.5
-     - 232.5
+     - 455.5
+     - 224.5
    * - ``scan_out``
      - output
      - 604.0
      - 650
-     - 328.2
-     - 321.8
+     - 327.8
+     - 322.2
 
 The budgets were first set from the top at global route. On the routed top
 R7 four output groups took more than those first budgets (``ctl_`` 616.4 ps
@@ -690,9 +699,9 @@ budget, ``out_`` 726.7 ps and ``prob_`` 711.7 ps. The router's repairs had
 strung up to 17 small buffers into each of those wires, a few microns
 apart, as a cure against crosstalk that no limit of ours asks for. Without
 that cure (R12, the release 1.1 layout) every group meets its budget, and
-``qrd_`` keeps the least margin. On the aligned top (R18) the ``qrd_`` leg
+``qrd_`` keeps the least margin. On the aligned top (R19) the ``qrd_`` leg
 runs about 320 um east to west from tile 3's pins to bank 0's band, against
-272 um on the wide one, and keeps the least margin, 67.3 ps.
+272 um on the wide one, and keeps the least margin, 46.4 ps.
 
 I/O environment
 ~~~~~~~~~~~~~~~
@@ -764,8 +773,8 @@ placement:
      - 3,999 wires, 18% of the tracks after the reserve
    * - Final global route, tracks over the router's adjusted capacity
        (75% of the free tracks), and edges with more wires than free tracks
-     - 1 (R18; R17: 2 on 2 gcell edges and none over the free tracks;
-       release 1.2: 4, and none)
+     - 5 gcells one over each (R19; R18: 1; R17: 2 on 2 gcell edges and
+       none over the free tracks; release 1.2: 4, and none)
 
 Release 1.2's top had the same die rule with a 190.1 um hub (529.956 x
 378.540 um). Its store stood back to back in the hub's middle, and runs
@@ -775,7 +784,7 @@ bump grid gives this die 6 rows and 19 columns, 60 VDD and 54 VSS pads, 8
 to 9% fewer per area than on release 1.2's die, so each pad carries 28 to
 30% more of the block's current. The same 27 VDD and 24 VSS pads stand
 over the tile row, which draws most of it, and the top's drop is 1.58% and
-1.59% on R18 (release 1.2: 1.57% and 1.48%).
+1.59% on R19 (release 1.2: 1.57% and 1.48%).
 
 The top's logic fills about a tenth of the hub and strip, and it is placed
 at a density of 0.45 with two free sites beside each cell.
@@ -809,7 +818,7 @@ The bump grid is modelled centred on the die, with the die's height and
 width over the pitch rounded down: 6 rows and 19 columns on the aligned
 die, which gives 60 VDD and 54 VSS pads (7 rows and 21 columns, 77 and 70,
 on release 1.2's). The top's drop was 1.58% on VDD and 1.59% on VSS on
-R18. The top's 2.0% holds at every node of
+R19. The top's 2.0% holds at every node of
 the top, its own cells and macros included. The ranking macro is 8.36 um wide and its supply
 pins are M4 rails, so it gets M5, M6 and M7 straps of its own up to M8.
 

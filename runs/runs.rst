@@ -797,6 +797,38 @@ tiles.
      - 0
      - same GDS as R18, view checks within 9.9 ps (tile) and 1.2 ps (top),
        handed-off constraints within 0.99 ps
+   * - R19
+     - kriens_attn
+     - 02ad03f, ``pclk``'s clock gates moved to its root
+     - GDS, flow's timing; flat clock on the flow's extraction
+     - +40.4 (SS, flow)
+     - 0
+     - +7.6 (SS, flow)
+     - 5 gcells one over the adjusted capacity
+     - 0
+     - ``pclk`` skew 43.0 ps, 5,284 hold buffers; same GDS as the release
+       run's
+   * - T22, T23
+     - head_tile
+     - 02ad03f, release run from a clean clone (layout T13 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS; T23 with ``--release``
+     - +25.4 (SS)
+     - 0
+     - +8.4 (FF)
+     - 2 over the adjusted capacity, none over the free tracks
+     - 0
+     - same GDS as T13, 26,277 timed endpoints
+   * - S20, S21
+     - kriens_attn
+     - 02ad03f, release run from a clean clone (layout R19 rebuilt)
+     - GDS and whole sign-off, recorded: SIGNOFF PASS; S21 with ``--release``
+     - +50.0 (SS)
+     - 0
+     - +9.7 (SS)
+     - 5 gcells one over the adjusted capacity
+     - 0
+     - same GDS as R19, 6,235 um2, 41,233 placed; flat clock ``pclk``
+       217.5 ps and 43.9 ps, ``clk`` 498.5 ps and 86.9 ps
 
 RTL freeze
 ----------
@@ -859,3 +891,7 @@ Records of the runs that decided something:
   ``scan_en`` in shift mode and the standalone constraints, and T20 and
   S18 from one ``make signoff`` of a clean clone of commit de9f593 with T21
   and S19, the release bars, in the record "Release 1.4".
+* Release 1.5: the flat clock script on ``pclk`` (167.8 ps of skew on R18),
+  R19 with ``pclk``'s clock gates at its root, and T22 and S20 from one
+  ``make signoff`` of a clean clone of commit 02ad03f with T23 and S21,
+  the release bars, in the record "Release 1.5".

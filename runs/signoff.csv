@@ -43,19 +43,19 @@ head_tile-eco-head_tile_trial,timed_endpoints,21370
 head_tile-eco-head_tile_trial,wire_length_um,176764
 kriens_attn,bench_bank_latency_cycles,6
 kriens_attn,bench_layer_cycles,88764
-kriens_attn,cell_area_um2,6480.37
+kriens_attn,cell_area_um2,6234.86
 kriens_attn,core_area_um2,168037
 kriens_attn,die_area_um2,169838
 kriens_attn,excepted_endpoints,19492
 kriens_attn,exceptions,11
-kriens_attn,hold_slack_ns,0.006977
+kriens_attn,hold_slack_ns,0.009737
 kriens_attn,max_delays_ns,10.909
 kriens_attn,period_ns,0.909
-kriens_attn,power_mw,296.615
-kriens_attn,setup_slack_ns,0.055156
+kriens_attn,power_mw,296.554
+kriens_attn,setup_slack_ns,0.050004
 kriens_attn,synth_cells,24629
 kriens_attn,timed_endpoints,49947
-kriens_attn,wire_length_um,1.06347e+06
+kriens_attn,wire_length_um,1.05914e+06
 kriens_attn-eco-kriens_attn_trial,bench_bank_latency_cycles,6
 kriens_attn-eco-kriens_attn_trial,bench_layer_cycles,88764
 kriens_attn-eco-kriens_attn_trial,cell_area_um2,6243.13

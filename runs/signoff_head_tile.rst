@@ -276,3 +276,48 @@ in release 1.3:
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS head_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.5 bars (T23)
+----------------------
+
+The tile of release 1.5 (layout T13 rebuilt, commit 02ad03f) with
+``--release``, from the release run's clean clone, 985 s on 8 threads. The
+tile is unchanged against release 1.4:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 15 s
+   PASS  grid         7 of 7 items passed, 24 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    6 of 6 items passed, 35 s
+   PASS  design       14 of 14 items passed, 59 s
+   PASS  macros       11 of 11 items passed, 70 s
+   PASS  parasitics   3 of 3 items passed, 88 s
+   PASS  electrical   13 of 13 items passed, 88 s
+   PASS  slack        36 of 36 items passed, 90 s
+   PASS  corners      11 of 11 items passed, 90 s
+   PASS  crossings    4 of 4 items passed, 91 s
+   PASS  lvs          7 of 7 items passed, 105 s
+   PASS  equiv        6 of 6 items passed, 213 s
+   PASS  exceptions   3 of 3 items passed, 342 s
+   PASS  clocks       10 of 10 items passed, 342 s
+   PASS  constrained  19 of 19 items passed, 342 s
+   PASS  sdc          20 of 20 items passed, 343 s
+   PASS  routing      5 of 5 items passed, 409 s
+   PASS  coverage     3 of 3 items passed, 488 s
+   PASS  bench        14 of 14 items passed, 556 s
+   PASS  drc          3 of 3 items passed, 596 s
+   PASS  gatesim      22 of 22 items passed, 624 s
+   PASS  power        3 of 3 items passed, 632 s
+   PASS  ir           2 of 2 items passed, 678 s
+   PASS  mutants      2 of 2 items passed, 709 s
+   PASS  rtl          7 of 7 items passed, 981 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS head_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

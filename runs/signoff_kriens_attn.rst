@@ -306,3 +306,49 @@ mode times ``scan_en``:
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS kriens_attn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.5 bars (S21)
+----------------------
+
+The top of release 1.5 (layout R19, commit 02ad03f) with ``--release``,
+from the release run's clean clone, 2,664 s on 8 threads, after the release
+run had ended. ``pclk``'s clock gates take their clock from the root of its
+tree:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 58 s
+   PASS  placement    4 of 4 items passed, 76 s
+   PASS  design       14 of 14 items passed, 89 s
+   PASS  grid         7 of 7 items passed, 165 s
+   PASS  parasitics   3 of 3 items passed, 315 s
+   PASS  equiv        6 of 6 items passed, 326 s
+   PASS  electrical   13 of 13 items passed, 327 s
+   PASS  slack        36 of 36 items passed, 329 s
+   PASS  crossings    10 of 10 items passed, 332 s
+   PASS  corners      11 of 11 items passed, 333 s
+   PASS  coverage     3 of 3 items passed, 349 s
+   PASS  bench        16 of 16 items passed, 419 s
+   PASS  rtl          7 of 7 items passed, 447 s
+   PASS  macros       15 of 15 items passed, 464 s
+   PASS  power        4 of 4 items passed, 553 s
+   PASS  clocks       16 of 16 items passed, 645 s
+   PASS  exceptions   3 of 3 items passed, 645 s
+   PASS  constrained  19 of 19 items passed, 645 s
+   PASS  sdc          21 of 21 items passed, 646 s
+   PASS  lvs          7 of 7 items passed, 727 s
+   PASS  gatesim      24 of 24 items passed, 974 s
+   PASS  routing      5 of 5 items passed, 1098 s
+   PASS  ir           2 of 2 items passed, 1226 s
+   PASS  mutants      2 of 2 items passed, 1484 s
+   PASS  drc          3 of 3 items passed, 2664 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kriens_attn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
